@@ -16,9 +16,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
+OWN_CHECKS = scan_shift xprop vt_share outline clock_tree idle_power
+
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan global_place place cts route final views signoff check floorplan_check model_test function early image ci clean
+.PHONY: synth floorplan global_place place cts route final views signoff own_checks $(OWN_CHECKS) $(addsuffix _bad,$(OWN_CHECKS)) check floorplan_check model_test function early image ci clean
 
 synth:
 	$(ORFS) synth
@@ -41,11 +43,43 @@ route: cts
 final: route
 	$(ORFS) finish
 
-views: final
-	$(ORFS) generate_abstract
+# hand-off views, one openroad session for each corner
+VIEWS = $(WORK_HOME)/views
 
-signoff:
-	signoff run signoff/$(TOP).toml
+views: final
+	mkdir -p $(VIEWS)
+	for corner in slow fast typical; do \
+		FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner PROJECT_DIR=$(CURDIR) \
+			$(OPENROAD) scripts/write_views.tcl > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	ls -l $(VIEWS)
+
+# The whole sign-off: the command, then the project's own checks. A miss of an own check that stands
+# in signoff/pending is reported as open; any other miss fails the target. Each own check is also run
+# on its bad input, where it must fail.
+signoff: views
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES)
+	$(MAKE) --no-print-directory own_checks
+
+own_checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check > $(WORK_HOME)/$$check.log 2>&1; then \
+			echo "PASS  $$check"; \
+		elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
+			echo "OPEN  $$check, listed in signoff/pending"; \
+		else \
+			echo "FAIL  $$check, see $(WORK_HOME)/$$check.log"; status=1; \
+		fi; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $${check}_bad > $(WORK_HOME)/$${check}_bad.log 2>&1; then \
+			echo "PASS  $${check} fails on its bad input"; \
+		else \
+			echo "FAIL  $${check} on its bad input, see $(WORK_HOME)/$${check}_bad.log"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 check: global_place
 	for mode in func shift; do \
@@ -83,3 +117,39 @@ ci: model_test function check floorplan_check early
 
 clean:
 	rm -rf $(WORK_HOME)
+
+# own checks on the final database
+
+SCAN_SHIFT_BAD = $(CURDIR)/build/checks/scan_shift_bad
+XPROP_BAD = $(CURDIR)/build/checks/xprop_bad
+
+scan_shift:
+	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) ODB=$(RESULTS)/6_final.odb \
+		$(OPENROAD) scripts/scan_shift.tcl
+
+# a copy with one stage out of shift, a constant shifted in, two stages swapped and a clock gate
+# without its test enable, each of which must fail
+scan_shift_bad:
+	mkdir -p $(SCAN_SHIFT_BAD)
+	ODB=$(RESULTS)/6_final.odb SCAN_CHAINS=$(WORK_HOME)/reports/asap7/$(TOP)/base/scan_chains.txt \
+		BROKEN_ODB=$(SCAN_SHIFT_BAD)/broken.odb $(OPENROAD) tests/cases/scan_shift_broken.tcl
+	! FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) ODB=$(SCAN_SHIFT_BAD)/broken.odb REPORT_DIR=$(SCAN_SHIFT_BAD) \
+		$(OPENROAD) scripts/scan_shift.tcl > $(SCAN_SHIFT_BAD)/check.log
+	cat $(SCAN_SHIFT_BAD)/check.log
+	grep -q "^FAIL  clock gates " $(SCAN_SHIFT_BAD)/check.log
+	grep -q "^FAIL  chain 3 .* bits wrong" $(SCAN_SHIFT_BAD)/check.log
+	grep -q "^FAIL  chain 9 .* driven by" $(SCAN_SHIFT_BAD)/check.log
+	grep -q "^FAIL  chain 12 .* stitch recorded" $(SCAN_SHIFT_BAD)/check.log
+
+xprop:
+	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) ODB=$(RESULTS)/6_final.odb \
+		$(OPENROAD) scripts/xprop.tcl
+
+# a copy whose reg_ack register has lost its synchronous reset, which must fail
+xprop_bad:
+	mkdir -p $(XPROP_BAD)
+	ODB=$(RESULTS)/6_final.odb BROKEN_ODB=$(XPROP_BAD)/broken.odb $(OPENROAD) tests/cases/xprop_broken.tcl
+	! FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) ODB=$(XPROP_BAD)/broken.odb REPORT_DIR=$(XPROP_BAD) \
+		$(OPENROAD) scripts/xprop.tcl > $(XPROP_BAD)/check.log
+	cat $(XPROP_BAD)/check.log
+	grep -q "^FAIL  reg_ack " $(XPROP_BAD)/check.log

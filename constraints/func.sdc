@@ -31,8 +31,10 @@ if { [info exists ::env(SIGNOFF_MODE)] } {
 # scan_in only reaches scan data inputs, which shift mode times
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
-# boundary
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# boundary; the hand-off timing model is written without the drivers, which the chip times itself
+if { ![info exists ::env(VIEW_MODEL)] } {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Sample ports. The flow holds them to revision B's budgets from the first placement on, so that

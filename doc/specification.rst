@@ -579,6 +579,37 @@ register running, while the stream gates stay closed. The 256-word flush of the 
 word written before the mute unreachable, so a stream restarts only from invalid zero words. The sample
 port registers (162 flops), the report receiver and the reset and handshake synchronizers are not gated.
 
+Clock trees
+-----------
+
+Each clock has its own tree, built after placement from BUFx12_ASAP7_75t_L buffers with the wires
+estimated on M5. The five coarse gates hang two buffer levels below the core_clk pin, and the tree builder
+balances the tree below each gate against the free registers. The memories' clock pins are taken off the
+tree builder's macro tree and joined to the nearest leaf of their gate's register tree, so each memory is
+clocked with its own registers. The flow reads the constraints again once the tree is built, because the
+port budgets count from the mean arrival at the registers.
+
+The project's own clock-tree report holds each tree to these limits at SS with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - Insertion delay at registers
+     - Skew between registers
+   * - core_clk
+     - at most 400 ps
+     - at most 120 ps
+   * - rpt_clk, reg_clk
+     - at most 250 ps
+     - at most 80 ps
+
+The 5% early and late derates act on the whole insertion delay, so 400 ps of insertion costs up to 40 ps
+of a core_clk period on paths between distant branches. The skew limit is the port registers' window of
+50 ps on each side of the mean arrival with 20 ps for the gated branches. The clock-pin slew is at most
+60 ps at TT, and the registers on port paths lie within 50 ps of the mean arrival at every corner.
+
 Modes and scan
 --------------
 

@@ -60,6 +60,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree: the SDC is read again once the tree is built, because port budgets count from its mean arrival
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10

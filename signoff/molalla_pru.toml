@@ -16,6 +16,19 @@ vars = { SAMPLE_BUDGET_REVISION = "A" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Feed points of the chip's bumps: one VDD and one VSS for every 50 um along the north and south ends of
+# the M9 straps, on the strap of each net nearest to x = 25, 75, 125 and 175 um from the west core edge
+# (core edge at x = 0.216 um, strap ends at y = 2.151 and 123.129 um).
+[power]
+sources.VDD = [
+  ["M9", 29.916, 2.9], ["M9", 73.116, 2.9], ["M9", 127.116, 2.9], ["M9", 170.316, 2.9],
+  ["M9", 29.916, 122.4], ["M9", 73.116, 122.4], ["M9", 127.116, 122.4], ["M9", 170.316, 122.4],
+]
+sources.VSS = [
+  ["M9", 24.516, 2.9], ["M9", 78.516, 2.9], ["M9", 121.716, 2.9], ["M9", 175.716, 2.9],
+  ["M9", 24.516, 122.4], ["M9", 78.516, 122.4], ["M9", 121.716, 122.4], ["M9", 175.716, 122.4],
+]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
@@ -37,3 +50,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement"
+
+# clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_level", "u_register_port.done_level"]
+reason = "four-phase request and done levels of the register port, each through two flip-flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_report_receiver.write_gray", "u_report_receiver.read_gray", "u_report_receiver.write_pointer[2]"]
+reason = "Gray pointers of the report FIFO; synthesis merges the top Gray bit with the equal top bit of the binary write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rpt_rst_n", "reg_rst_n"]
+reason = "reset pins, synchronized for assertion and release in every domain that uses them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.hold_address", "u_register_port.hold_data", "u_register_port.hold_write"]
+reason = "held from the request level's rise until done returns, and taken in core_clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.core_read_data"]
+reason = "held from the done level's rise until the request falls, and taken in reg_clk only after the synchronized done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_report_receiver.fifo_word"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
