@@ -89,8 +89,10 @@ check: global_place
 		test $$status -eq 0 || exit 1; \
 	done
 
+IMAGE_STAGE ?= 3_place
+
 image:
-	RESULTS_DIR=$(RESULTS) IMAGE_STAGE=3_place IMAGE=$(WORK_HOME)/placed.png QT_QPA_PLATFORM=offscreen \
+	RESULTS_DIR=$(RESULTS) IMAGE_STAGE=$(IMAGE_STAGE) IMAGE=$(WORK_HOME)/$(IMAGE_STAGE).png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit -gui flow/image.tcl
 
 # floorplan and scan targets, then the same check on a copy with one macro off its edge and the
@@ -153,3 +155,58 @@ xprop_bad:
 		$(OPENROAD) scripts/xprop.tcl > $(XPROP_BAD)/check.log
 	cat $(XPROP_BAD)/check.log
 	grep -q "^FAIL  reg_ack " $(XPROP_BAD)/check.log
+
+CHECKS = $(CURDIR)/build/checks
+
+vt_share:
+	RESULTS_DIR=$(RESULTS) REPORT_DIR=$(CHECKS)/vt_share $(OPENROAD) scripts/vt_share.tcl
+
+# a copy with 30% of the cells swapped to SLVT, which must fail
+vt_share_bad:
+	rm -rf $(CHECKS)/vt_share_bad
+	mkdir -p $(CHECKS)/vt_share_bad
+	ODB=$(RESULTS)/6_final.odb SWAPPED_ODB=$(CHECKS)/vt_share_bad/slvt_swapped.odb $(OPENROAD) tests/cases/vt_share_slvt_swap.tcl
+	! ODB=$(CHECKS)/vt_share_bad/slvt_swapped.odb REPORT_DIR=$(CHECKS)/vt_share_bad $(OPENROAD) scripts/vt_share.tcl
+	grep -q "^FAIL  slvt share" $(CHECKS)/vt_share_bad/vt_share.rpt
+
+outline:
+	RESULTS_DIR=$(RESULTS) REPORT_DIR=$(CHECKS)/outline_check $(OPENROAD) scripts/outline_check.tcl
+
+# a copy with the die widened on the east side, which must fail
+outline_bad:
+	rm -rf $(CHECKS)/outline_bad
+	mkdir -p $(CHECKS)/outline_bad
+	ODB=$(RESULTS)/6_final.odb RESIZED_ODB=$(CHECKS)/outline_bad/die_resized.odb $(OPENROAD) tests/cases/outline_resized_die.tcl
+	! RESULTS_DIR=$(RESULTS) ODB=$(CHECKS)/outline_bad/die_resized.odb REPORT_DIR=$(CHECKS)/outline_bad $(OPENROAD) scripts/outline_check.tcl
+	grep -q "^FAIL  die " $(CHECKS)/outline_bad/outline_check.rpt
+
+# one corner a session, since OpenSTA mixes the clock latencies of corners loaded together
+clock_tree:
+	for corner in fast typical slow; do \
+		FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) TIMING_CORNER=$$corner REPORT_DIR=$(CHECKS)/clock_tree_report \
+			$(OPENROAD) scripts/clock_tree_report.tcl || exit 1; \
+	done
+
+# a copy with one register's clock pin on the root net, which must fail on skew
+clock_tree_bad:
+	rm -rf $(CHECKS)/clock_tree_bad
+	mkdir -p $(CHECKS)/clock_tree_bad
+	ODB=$(RESULTS)/6_final.odb SKEWED_ODB=$(CHECKS)/clock_tree_bad/skewed.odb $(OPENROAD) tests/cases/clock_tree_skew.tcl
+	! FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) ODB=$(CHECKS)/clock_tree_bad/skewed.odb TIMING_CORNER=slow \
+		REPORT_DIR=$(CHECKS)/clock_tree_bad $(OPENROAD) scripts/clock_tree_report.tcl
+	grep -q "^FAIL  core_clk skew" $(CHECKS)/clock_tree_bad/clock_tree_slow.rpt
+
+IDLE_POWER_BAD = $(CHECKS)/idle_power_bad
+
+idle_power:
+	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) $(OPENROAD) scripts/idle_power.tcl
+
+# a netlist copy whose precoder and stream clock gates never close, which must fail on the idle ratio
+idle_power_bad:
+	mkdir -p $(IDLE_POWER_BAD)
+	NETLIST=$(RESULTS)/6_final.v BROKEN_NETLIST=$(IDLE_POWER_BAD)/gates_open.v tclsh tests/cases/idle_power_gates_open.tcl
+	! FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) NETLIST=$(IDLE_POWER_BAD)/gates_open.v REPORT_DIR=$(IDLE_POWER_BAD) \
+		$(OPENROAD) scripts/idle_power.tcl > $(IDLE_POWER_BAD)/check.log
+	cat $(IDLE_POWER_BAD)/check.log
+	grep -q "^PASS  idle activity " $(IDLE_POWER_BAD)/check.log
+	grep -q "^FAIL  idle ratio " $(IDLE_POWER_BAD)/check.log

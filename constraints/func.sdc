@@ -29,7 +29,9 @@ if { [info exists ::env(SIGNOFF_MODE)] } {
 }
 
 # scan_in only reaches scan data inputs, which shift mode times
-set_case_analysis 0 [get_ports {scan_in[*]}]
+if { [info exists ::env(SIGNOFF_MODE)] } {
+  set_case_analysis 0 [get_ports {scan_in[*]}]
+}
 
 # boundary; the hand-off timing model is written without the drivers, which the chip times itself
 if { ![info exists ::env(VIEW_MODEL)] } {
@@ -65,12 +67,13 @@ set_input_delay {*}$outside -min 0 [get_ports {reg_req reg_write reg_addr[*] reg
 set_output_delay {*}$outside -max 5000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# Scan enable in the flow only. Its tree spans the core from the south edge in about 0.5 ns, so the
-# outside gets the sample ports' 400 ps at 1 GHz.
+# Scan enable and scan inputs in the flow only. The scan_en tree spans the core from the south edge
+# in about 0.5 ns, so the outside gets the sample ports' 400 ps at 1 GHz. The scan inputs' minimum
+# of 0 gives the first flop of each chain the hold repair that shift mode needs.
 if { ![info exists ::env(SIGNOFF_MODE)] } {
   set outside [at_mean_arrival core_clk]
-  set_input_delay {*}$outside -max 400 [get_ports scan_en]
-  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+  set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in[*]}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 }
 
 # Resets are asserted asynchronously and enter through two-flop synchronizers. Each pin is bounded

@@ -52,6 +52,7 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/port_buffers.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -64,8 +65,12 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+# Margins against the extraction after routing. Run r1 routed with sign-off setup 18 ps short of
+# the flow's last estimate, and a scan_en net at 422 ps of slew where repair had read it under 320.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 15
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # final report: M8 and M9 straps need a resistance for the flow's own drop analysis
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl

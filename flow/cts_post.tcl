@@ -1,61 +1,144 @@
-# Each memory clock pin joins the leaf net of its gate's tree whose driver is nearest, so the
-# memory is clocked with its registers.
-proc clock_leaf_nets { net } {
-  set leaves {}
-  set flops 0
+proc clock_buffer { inst } {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc clock_register { inst } {
+  set master [[$inst getMaster] getName]
+  return [expr { [string match SDFH* $master] || [string match DFF* $master] }]
+}
+
+# every net of the tree below a root, through the tree's buffers
+proc clock_tree_nets { net } {
+  set nets [list $net]
   foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![clock_buffer $inst] } {
       continue
     }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if { [string match BUF* $master] || [string match CLKBUF* $master] } {
-      # the tree builder's dummy loads drive nothing
-      set out [[$inst findITerm Y] getNet]
-      if { $out ne "NULL" } {
-        set leaves [concat $leaves [clock_leaf_nets $out]]
-      }
-    } else {
-      incr flops
+    # the tree builder's dummy loads drive nothing
+    set out [[$inst findITerm Y] getNet]
+    if { $out ne "NULL" } {
+      lappend nets {*}[clock_tree_nets $out]
     }
   }
-  if { $flops > 0 } {
-    lappend leaves $net
+  return $nets
+}
+
+proc clock_leaves { root } {
+  set leaves {}
+  foreach net [clock_tree_nets $root] {
+    set buffers 0
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      incr buffers [clock_buffer [$iterm getInst]]
+      incr registers [clock_register [$iterm getInst]]
+    }
+    if { $registers > 0 && $buffers == 0 } {
+      lappend leaves $net
+    }
   }
   return $leaves
 }
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin net_name
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin]
-  set root [$block findNet $net_name]
-  set box [$iterm getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+proc nearest_leaf { leaves x y } {
   set best ""
   set best_distance 0
-  foreach leaf [clock_leaf_nets $root] {
-    set driver [$leaf getFirstOutput]
-    if { $driver eq "NULL" } {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] dx dy
-    set distance [expr { abs($dx - $x) + abs($dy - $y) }]
+  foreach leaf $leaves {
+    lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
     if { $best eq "" || $distance < $best_distance } {
       set best $leaf
       set best_distance $distance
     }
   }
-  if { $best eq "" } {
-    error "no register leaf under $net_name for $inst_name/$pin"
-  }
-  $iterm connect $best
-  puts [format "%s/%s on %s, driver %.1f um away" $inst_name $pin [$best getName] \
-    [expr { double($best_distance) / $dbu }]]
+  return $best
 }
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# tree roots: the clock ports and the clock gates' outputs
+set roots {}
+foreach port {core_clk rpt_clk reg_clk} {
+  lappend roots [[$block findBTerm $port] getNet]
+}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend roots [[$inst findITerm GCLK] getNet]
+  }
+}
+
+# The tree builder leaves a few registers on nets that also drive the next level, up to 70 um from
+# their driver, with slow clock edges and an early arrival. They move to the nearest leaf.
+set moved 0
+foreach root $roots {
+  set leaves [clock_leaves $root]
+  if { ![llength $leaves] } {
+    continue
+  }
+  foreach net [clock_tree_nets $root] {
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      incr buffers [clock_buffer [$iterm getInst]]
+      if { [clock_register [$iterm getInst]] } {
+        lappend registers $iterm
+      }
+    }
+    if { $buffers == 0 } {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      $iterm connect [nearest_leaf $leaves $x $y]
+      incr moved
+    }
+  }
+}
+puts "registers moved from inner tree nets to leaves: $moved"
+
+# The tree builder puts memories on a macro tree of their own (cts_pre.tcl takes them off). Each
+# memory gets a buffer of its own, a sibling of the leaf buffer nearest to it, so that it is
+# clocked with its registers without loading their leaf.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set memories [dict create]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin net_name
+  dict lappend memories $inst_name [list $pin $net_name]
+}
+set index 0
+dict for {inst_name pins} $memories {
+  set inst [$block findInst $inst_name]
+  lassign [lindex $pins 0] pin net_name
+  set box [[$inst findITerm $pin] getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set leaf [nearest_leaf [clock_leaves [$block findNet $net_name]] $x $y]
+  if { $leaf eq "" } {
+    error "no register leaf under $net_name for $inst_name"
+  }
+  set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
+  set net [odb::dbNet_create $block clknet_memory_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach entry $pins {
+    [$inst findITerm [lindex $entry 0]] connect $net
+  }
+  puts "$inst_name clocked by clkbuf_memory_$index beside the leaf [$leaf getName]"
+  incr index
+}
+global_connect
+detailed_placement
 
 # Port budgets count from the tree's mean arrival at the registers, which exists only now: read
 # the SDC again with the tree built, then repair timing against it.

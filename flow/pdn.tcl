@@ -10,8 +10,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+# M8 and M9 at the deck's widest 2 um, a pair every 5.4 um: with the chip's bumps at the strap ends,
+# 1.6 um straps every 10.8 um dropped 2.8% (run r1)
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 
 # via cut pitches that keep V6 and V8 spacing legal, which the default arrays break
@@ -25,4 +27,6 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY} -hal
   -cells {fakeregfile_128x64 fakeram7_128x64 fakeram_256x64 fakeram7_256x32}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078
+# Six rows of cuts keep the stack's M6 and M7 pads under M6's 640 nm limit on vertical width; a
+# stack as tall as the M8 strap broke M6.W.2 and V7.M7.EN.1 (run r1).
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078 -max_rows 6

@@ -2,10 +2,14 @@ include = "signoff/molalla_pru.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's work folder; another run's is judged with -D flow=NAME
+[vars]
+flow = "flow"
+
 [files]
-synth = "build/flow/results/asap7/molalla_pru/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/molalla_pru/base/6_final.odb"
-gds = "build/flow/results/asap7/molalla_pru/base/6_final.gds"
+synth = "build/$flow/results/asap7/molalla_pru/base/1_2_yosys.v"
+odb = "build/$flow/results/asap7/molalla_pru/base/6_final.odb"
+gds = "build/$flow/results/asap7/molalla_pru/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,29 @@
+# The flow holds scan_out at 0 through test_mode, and buffer_ports buffers no constant port, so
+# each scan port that meets logic gets its buffer here, beside its pin.
+set block [ord::get_db_block]
+set buffered 0
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set name [get_full_name $port]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set logic 1
+    }
+  }
+  if { !$logic } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  set label [string map {[ _ ] {}} $name]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name port_buffer_$label
+  foreach iterm [[$bterm getNet] getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+  incr buffered
+}
+puts "scan port buffers: $buffered"
