@@ -706,8 +706,9 @@ Power grid
 ----------
 
 Standard cells take their supply from M1 and M2 rails along the rows. The main straps are on M8
-(east-west) and M9 (north-south). Lower layers carry only the via stacks and the short straps that the
-rails and the macros' M4 supply pins need.
+(east-west) and M9 (north-south), 2 um wide, the widest that the deck allows, with a VDD and a VSS strap
+in every 5.4 um. Lower layers carry only the via stacks, 0.544 um M7 straps every 10.8 um and the short
+M5 straps that the macros' M4 supply pins need.
 
 The chip feeds the block at points on its M9 straps, like bumps. There is one VDD and one VSS feed point
 for every 50 um along the north edge and along the south edge, at the ends of the M9 straps, at x = 25,

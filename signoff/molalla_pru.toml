@@ -25,12 +25,12 @@ sdc = ["constraints/shift.sdc"]
 # (core edge at x = 0.216 um, strap ends at y = 2.151 and 123.129 um).
 [power]
 sources.VDD = [
-  ["M9", 29.916, 2.9], ["M9", 73.116, 2.9], ["M9", 127.116, 2.9], ["M9", 170.316, 2.9],
-  ["M9", 29.916, 122.4], ["M9", 73.116, 122.4], ["M9", 127.116, 122.4], ["M9", 170.316, 122.4],
+  ["M9", 27.216, 2.9], ["M9", 75.816, 2.9], ["M9", 124.416, 2.9], ["M9", 173.016, 2.9],
+  ["M9", 27.216, 122.4], ["M9", 75.816, 122.4], ["M9", 124.416, 122.4], ["M9", 173.016, 122.4],
 ]
 sources.VSS = [
-  ["M9", 24.516, 2.9], ["M9", 78.516, 2.9], ["M9", 121.716, 2.9], ["M9", 175.716, 2.9],
-  ["M9", 24.516, 122.4], ["M9", 78.516, 122.4], ["M9", 121.716, 122.4], ["M9", 175.716, 122.4],
+  ["M9", 24.516, 2.9], ["M9", 73.116, 2.9], ["M9", 127.116, 2.9], ["M9", 175.716, 2.9],
+  ["M9", 24.516, 122.4], ["M9", 73.116, 122.4], ["M9", 127.116, 122.4], ["M9", 175.716, 122.4],
 ]
 
 [[macro]]
