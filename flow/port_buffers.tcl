@@ -27,3 +27,4 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
   incr buffered
 }
 puts "scan port buffers: $buffered"
+global_connect
