@@ -72,5 +72,5 @@ export SETUP_SLACK_MARGIN = 15
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 
-# final report: M8 and M9 straps need a resistance for the flow's own drop analysis
-export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl
+# final report: resistance of M8 and M9 for the flow's own drop analysis, supply pins of do-not-touch cells
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report_pre.tcl

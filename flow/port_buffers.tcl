@@ -2,6 +2,7 @@
 # each scan port that meets logic gets its buffer here, beside its pin.
 set block [ord::get_db_block]
 set buffered 0
+set buffers {}
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
   set name [get_full_name $port]
   set bterm [$block findBTerm $name]
@@ -21,10 +22,13 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
   set label [string map {[ _ ] {}} $name]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -location [list $x $y] \
     -buffer_name port_buffer_$label
-  foreach iterm [[$bterm getNet] getITerms] {
-    [$iterm getInst] setDoNotTouch 1
-  }
+  lappend buffers {*}[lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
   incr buffered
 }
 puts "scan port buffers: $buffered"
+
+# global_connect skips cells marked do-not-touch, so the supply pins are joined first
 global_connect
+foreach inst $buffers {
+  $inst setDoNotTouch 1
+}
