@@ -64,4 +64,10 @@ Causes and fixes, all in the flow (commit 4a1a920):
 - Setup. The last repair before routing left 0 ps of margin, and the extraction took 18 ps more on
   nine interpolator endpoints. Repair now keeps 15 ps.
 
-What went unchecked: the project's own checks did not run on r1, and no record was written.
+A second whole run on the same database (with the configuration of commit dff5d41, whose feed points
+lie on r1's grid) gave the same figures and wrote them to ``signoff.csv``. The project's own checks,
+run on r1 afterwards, all passed: SLVT 0.11% of 75,142 cells, core_clk insertion 334.7 ps and skew
+71.3 ps at SS, idle standard-cell power 3.3% of the sustained figure (1.341 of 40.486 mW), all 16 chains
+shifted, and no unknown control output after reset. Each also failed on its bad input.
+
+What went unchecked: the fixes above on a routed database (run a3 stopped in detailed routing).

@@ -16,13 +16,14 @@ s2     TAPS 3 to 6, settings       synthesis              \-         \-         
 p2     TAPS 3, full-adder map      detailed placement     -358       -16.4       \-    \-        \-   8,584
 p5     TAPS 3, no full-adder map   detailed placement     0          0           +2.8  \-        \-   9,605
 r1     p5's sources, clock tree    GDS and sign-off       -18        -0.081      -65   0         2    9,876
+a3     r1's fixes                  detailed routing       \-         \-          \-    0         23   \-
 =====  ==========================  =====================  =========  ==========  ====  ========  ===  ==========
 
 The records: ``s1_first_synthesis.rst``, ``s2_synthesis_settings.rst``, ``p2_full_adder_map.rst``,
-``p5_placement.rst`` and ``r1_first_signoff.rst``. From r1 on, the timing columns are sign-off's, with
+``p5_placement.rst``, ``r1_first_signoff.rst`` and ``a3_route_memory.rst``. From r1 on, the timing columns are sign-off's, with
 propagated clocks and extracted parasitics: setup at SS in func, hold as the worst of every mode and
 corner (r1's is the shift mode's), and DRC is the sign-off deck's count of markers beyond those of
-stock blocks. Run p1 was made on the first netlist to try the floorplan, pin and scan scripts;
+stock blocks. Run a3 stopped in detailed routing, and its DRC figure is the router's last count. Run p1 was made on the first netlist to try the floorplan, pin and scan scripts;
 its detailed-placement report gave a core_clk minimum period of 997.7 ps and no failing endpoint, and
 nothing else of it was kept. A run p4 without the full-adder map but with the pre-add still in the
 precoder was stopped when the pre-add moved, and p3 when the floorplan's aspect rule changed.

@@ -1,0 +1,23 @@
+name,figure,value
+molalla_pru,bench_busy_end_ns,14587.5
+molalla_pru,bench_busy_start_ns,12438.5
+molalla_pru,bench_cycles,17128
+molalla_pru,bench_idle_end_ns,16948.5
+molalla_pru,bench_idle_start_ns,14948.5
+molalla_pru,bench_latency_cycles,11.5
+molalla_pru,bench_report_latency_cycles,11
+molalla_pru,bench_samples_per_cycle,2
+molalla_pru,bench_taps_latency_cycles,9
+molalla_pru,cell_area_um2,9875.76
+molalla_pru,core_area_um2,23410.1
+molalla_pru,die_area_um2,24300.3
+molalla_pru,excepted_endpoints,642
+molalla_pru,exceptions,28
+molalla_pru,hold_slack_ns,-0.065197
+molalla_pru,max_delays_ns,1.5
+molalla_pru,period_ns,1
+molalla_pru,power_mw,25.8537
+molalla_pru,setup_slack_ns,-0.017998
+molalla_pru,synth_cells,72765
+molalla_pru,timed_endpoints,26183
+molalla_pru,wire_length_um,537415
