@@ -20,7 +20,8 @@ This is revision A after its first full pass. It is not signed off. The figures 
 the flow of commit dff5d41 from synthesis to GDS, and from the whole sign-off run on it in both modes at
 SS, TT and FF (recorded in `runs/signoff.csv`). The verdict was SIGNOFF FAIL: 23 checks passed, and ir,
 drc, clocks, electrical and slack failed. Every miss stands in `signoff/pending` with its figure and
-cause. The fixes for all of them are in the flow since commit 4a1a920, but the run that carries them
+cause; a partial run on r1 with that list read electrical, slack and clocks as OPEN (ir and drc were
+not run again). The fixes for all of them are in the flow since commit 4a1a920, but the run that carries them
 (a3) stopped in detailed routing when the router ran out of memory with 23 markers left, so none of the
 fixes has been judged on a routed database yet. Revision B has not been started.
 
