@@ -74,3 +74,7 @@ export CAP_MARGIN = 20
 
 # final report: resistance of M8 and M9 for the flow's own drop analysis, supply pins of do-not-touch cells
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report_pre.tcl
+
+# detailed routing: an end to its passes, so that a run that does not converge stops with its markers
+# written instead of growing until the machine runs out of memory (run a3: 49 GB in pass 7)
+export DETAILED_ROUTE_END_ITERATION = 30

@@ -17,7 +17,10 @@ add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2
 add_pdn_connect -grid core -layers {M1 M2}
 
 # via cut pitches that keep V6 and V8 spacing legal, which the default arrays break
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+# Two columns of cuts in the M2-to-M7 stacks: with the strap's full seven, each stack put a 0.5 um
+# pad across fourteen M3 and M5 tracks at every row under the M7 straps, and run a3's router ended on
+# M3 shorts against them. Two columns leave a 0.1 um pad.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

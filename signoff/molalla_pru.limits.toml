@@ -75,3 +75,9 @@ macro_mw.fakeram7_256x32 = 0.5
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 2.0
+
+# outline fixed at RTL freeze: the frozen netlist's 9,027 um2 of cells and the nine macros at 54%
+# utilization and 1.6:1 give a core of 193.536 x 120.960 um and a die of 193.968 x 125.280 um
+[[goal]]
+figure = "die_area_um2"
+max = 24301.0
