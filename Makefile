@@ -187,7 +187,8 @@ clock_tree:
 			$(OPENROAD) scripts/clock_tree_report.tcl || exit 1; \
 	done
 
-# a copy with one register's clock pin on the root net, which must fail on skew
+# a copy with one sample input register's clock pin on the root net, which must fail on skew and
+# on the port registers' offset
 clock_tree_bad:
 	rm -rf $(CHECKS)/clock_tree_bad
 	mkdir -p $(CHECKS)/clock_tree_bad
@@ -195,6 +196,7 @@ clock_tree_bad:
 	! FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) ODB=$(CHECKS)/clock_tree_bad/skewed.odb TIMING_CORNER=slow \
 		REPORT_DIR=$(CHECKS)/clock_tree_bad $(OPENROAD) scripts/clock_tree_report.tcl
 	grep -q "^FAIL  core_clk skew" $(CHECKS)/clock_tree_bad/clock_tree_slow.rpt
+	grep -q "^FAIL  core_clk input port registers" $(CHECKS)/clock_tree_bad/clock_tree_slow.rpt
 
 IDLE_POWER_BAD = $(CHECKS)/idle_power_bad
 
@@ -210,3 +212,60 @@ idle_power_bad:
 	cat $(IDLE_POWER_BAD)/check.log
 	grep -q "^PASS  idle activity " $(IDLE_POWER_BAD)/check.log
 	grep -q "^FAIL  idle ratio " $(IDLE_POWER_BAD)/check.log
+
+# Hand-off of one revision: A from the flow's work folder, B from the folder of the ECO, which holds
+# its 6_final.odb and 6_final.gds. Every view is compressed with gzip -n, so that the compressed bytes
+# carry no time stamp, and listed in the manifest, which is committed while the views are not.
+REVISION ?= A
+ECO_DIR ?= $(CURDIR)/build/eco
+HANDOFF_DIR ?= $(CURDIR)/handoff
+HANDOFF_MANIFEST ?= $(HANDOFF_DIR)/MANIFEST.csv
+HANDOFF_CHECK_DIR ?= $(CURDIR)/build/handoff_check
+HANDOFF_THREADS ?= $(NUM_CORES)
+HANDOFF_RESULTS = $(if $(filter B,$(REVISION)),$(ECO_DIR),$(RESULTS))
+HANDOFF_RUN ?= $(notdir $(if $(filter B,$(REVISION)),$(ECO_DIR),$(WORK_HOME)))
+HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+# views, then for each corner the constraints of both modes, which read that corner's SPEF
+define write_handoff
+	rm -rf $(1)/rev$(REVISION) $(1)/logs/rev$(REVISION)
+	mkdir -p $(1)/rev$(REVISION) $(1)/logs/rev$(REVISION)
+	for corner in slow typical fast; do \
+		FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(HANDOFF_RESULTS) VIEWS_DIR=$(1)/rev$(REVISION) VIEW_CORNER=$$corner \
+			SAMPLE_BUDGET_REVISION=$(REVISION) PROJECT_DIR=$(CURDIR) \
+			openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) scripts/write_views.tcl \
+			> $(1)/logs/rev$(REVISION)/views_$$corner.log 2>&1 || exit 1; \
+		for mode in func shift; do \
+			FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(HANDOFF_RESULTS) VIEWS_DIR=$(1)/rev$(REVISION) VIEW_CORNER=$$corner \
+				VIEW_MODE=$$mode SAMPLE_BUDGET_REVISION=$(REVISION) PROJECT_DIR=$(CURDIR) \
+				openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) scripts/write_constraints.tcl \
+				> $(1)/logs/rev$(REVISION)/constraints_$${mode}_$$corner.log 2>&1 || exit 1; \
+		done; \
+	done
+	gzip -n -f $(1)/rev$(REVISION)/*
+	ls -l $(1)/rev$(REVISION)
+endef
+
+.PHONY: handoff handoff_check handoff_check_bad
+
+handoff:
+	$(call write_handoff,$(HANDOFF_DIR))
+	python3 scripts/handoff_manifest.py write --handoff $(HANDOFF_DIR) --manifest $(HANDOFF_MANIFEST) \
+		--revision $(REVISION) --run $(HANDOFF_RUN) --commit $(HANDOFF_COMMIT)
+
+# the views written again, each compared with the manifest in the way that its row names
+handoff_check:
+	$(call write_handoff,$(HANDOFF_CHECK_DIR))
+	python3 scripts/handoff_manifest.py check --handoff $(HANDOFF_CHECK_DIR) --manifest $(HANDOFF_MANIFEST) \
+		--revision $(REVISION)
+
+# the manifest with the netlist's checksum changed, which must fail on that file alone
+handoff_check_bad:
+	rm -rf $(CHECKS)/handoff_bad
+	mkdir -p $(CHECKS)/handoff_bad
+	tclsh tests/cases/handoff_manifest_changed.tcl $(HANDOFF_MANIFEST) rev$(REVISION) $(CHECKS)/handoff_bad/MANIFEST.csv
+	! python3 scripts/handoff_manifest.py check --handoff $(HANDOFF_DIR) --manifest $(CHECKS)/handoff_bad/MANIFEST.csv \
+		--revision $(REVISION) > $(CHECKS)/handoff_bad/check.log
+	cat $(CHECKS)/handoff_bad/check.log
+	grep -q "^FAIL  rev$(REVISION)/molalla_pru.v.gz  sha256 " $(CHECKS)/handoff_bad/check.log
+	test `grep -c "^FAIL  " $(CHECKS)/handoff_bad/check.log` -eq 1

@@ -231,6 +231,7 @@ proc trace {net} {
 
 set behind {}
 set untraced {}
+set subtrees {}
 foreach clock [dict keys $limits] {
   if {![dict exists $sinks [list $clock registers]]} {
     continue
@@ -241,6 +242,8 @@ foreach clock [dict keys $limits] {
     foreach gate $gates {
       dict incr behind $gate
     }
+    set subtree [expr {[llength $gates] ? [[lindex $gates 0] getName] : "ungated"}]
+    dict lappend subtrees [list $clock $subtree] [arrival $pin]
     if {$source ni $ports} {
       lappend untraced "[get_full_name $pin] to $source"
     }
@@ -261,6 +264,88 @@ dict for {inst pin} $gate_clock_pins {
 }
 if {[llength $untraced] > 0} {
   lappend lines "[llength $untraced] registers trace through other cells, such as [join [lrange $untraced 0 2] {, }]"
+}
+lappend lines ""
+
+# insertion delay of each gated subtree, by its nearest gate
+lappend lines [format "%-10s %-18s %6s %9s %9s %9s" clock subtree count min mean max]
+dict for {key arrivals} $subtrees {
+  lassign $key clock subtree
+  lappend lines [format "%-10s %-18s %6d %9.1f %9.1f %9.1f" $clock $subtree [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::max {*}$arrivals]]
+}
+lappend lines ""
+
+# registers that a port reaches through combinational cells, forward from an input or backward
+# from an output
+proc port_registers {bterm direction} {
+  set found {}
+  set nets [list [$bterm getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {($direction eq "forward") != [$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend found $inst
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {[$next getNet] ne "NULL" &&
+            (($direction eq "forward") ? [$next isOutputSignal] : [$next isInputSignal])} {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Sample port registers against the mean arrival of core_clk's registers. Sign-off allows 50 ps;
+# 35 ps leaves room for the reroutes of the revision B ECO, whose tree is frozen.
+set port_offset_limit 35.0
+if {[dict exists $figures core_clk registers]} {
+  set registers [dict get $sinks [list core_clk registers]]
+  set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers {arrival $pin}]] / [llength $registers]}]
+  set port_registers [dict create]
+  foreach port [get_ports {mod_valid mod_data[*]}] {
+    foreach inst [port_registers [[ord::get_db_block] findBTerm [get_full_name $port]] forward] {
+      dict set port_registers [$inst getName] input
+    }
+  }
+  foreach port [get_ports {dac_valid dac_data[*]}] {
+    foreach inst [port_registers [[ord::get_db_block] findBTerm [get_full_name $port]] backward] {
+      dict set port_registers [$inst getName] output
+    }
+  }
+  foreach side {input output} {
+    set pins {}
+    dict for {name kind} $port_registers {
+      if {$kind eq $side} {
+        lappend pins [get_pins -of_objects [get_cells $name] -filter "is_clock == 1"]
+      }
+    }
+    if {![llength $pins]} {
+      target "core_clk $side port registers" 0 "no register found on the sample $side ports"
+      continue
+    }
+    set offsets [lmap pin $pins {expr {[arrival $pin] - $mean}}]
+    set worst [lindex [lsort -real -decreasing -indices [lmap offset $offsets {expr {abs($offset)}}]] 0]
+    target "core_clk $side port registers" [expr {abs([lindex $offsets $worst]) <= $port_offset_limit}] \
+      [format "%d registers from %.1f to %.1f ps off the mean arrival %.1f ps, worst %s (at most %.0f)" \
+        [llength $pins] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean \
+        [get_full_name [lindex $pins $worst]] $port_offset_limit]
+  }
+} else {
+  target "core_clk port registers" 0 "no register is clocked by core_clk"
 }
 lappend lines ""
 

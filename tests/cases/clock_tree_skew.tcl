@@ -35,8 +35,11 @@ if {[dict size $registers] == 0} {
   error "no register found on the core_clk tree"
 }
 
-# first register by name, clocked straight from the port
-set name [lindex [lsort [dict keys $registers]] 0]
+# first sample input register by name, clocked straight from the port
+set name [lindex [lsort [lsearch -all -inline -glob [dict keys $registers] {in_data*}]] 0]
+if {$name eq ""} {
+  error "no sample input register on the core_clk tree"
+}
 set iterm [dict get $registers $name]
 puts "[dict size $registers] core_clk registers; $name/[[$iterm getMTerm] getName] moves from [[$iterm getNet] getName] to [$root getName]"
 $iterm disconnect
