@@ -68,20 +68,17 @@ set_output_delay {*}$outside -max 5000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan enable and scan inputs in the flow only; sign-off holds both by case analysis in each mode.
-# scan_en is a constant in both modes (specification, Modes and scan): 0 in func, 1 in shift, and
-# the tester changes it only between shift cycles, with every clock at the shift mode's 10 ns. Its
-# paths are therefore timed at the shift mode's period and 5 ns budget, as a ten-cycle setup window
-# on core_clk's edges with the hold check left on the launching edge; repair still keeps the net's
-# slew and capacitance as a high-fanout net. At 1 GHz with 400 ps it drove most of the late repair
-# (design review P1). The scan inputs keep the sample ports' budget at 1 GHz, which is tighter than
-# shift mode's, and their minimum of 0 gives the first flop of each chain the hold repair that shift
-# mode needs.
+# scan_en is a constant in both modes, 0 in func and 1 in shift, and the tester changes it only
+# between shift cycles, with every clock at the shift mode's 10 ns. Its paths are therefore held to
+# the shift mode's 5 ns from the port in every domain, which also takes them out of the one-cycle
+# bounds between clocks below. Repair still keeps its slew and capacitance as a high-fanout net. At
+# 1 GHz with 400 ps it drove most of the late repair. The scan inputs keep the sample ports' budget
+# at 1 GHz, which is tighter than shift mode's, and their minimum of 0 gives the first flop of each
+# chain the hold repair that shift mode needs.
 if { ![info exists ::env(SIGNOFF_MODE)] } {
   set outside [at_mean_arrival core_clk]
-  set_input_delay {*}$outside -max 5000 [get_ports scan_en]
-  set_input_delay {*}$outside -min 0 [get_ports scan_en]
-  set_multicycle_path -setup 10 -from [get_ports scan_en]
-  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_input_delay {*}$outside 0 [get_ports scan_en]
+  set_max_delay 5000 -from [get_ports scan_en]
   set_input_delay {*}$outside -max 400 [get_ports {scan_in[*]}]
   set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 }

@@ -78,3 +78,8 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report_pre.tcl
 # detailed routing: an end to its passes, so that a run that does not converge stops with its markers
 # written instead of growing until the machine runs out of memory (run a3: 49 GB in pass 7)
 export DETAILED_ROUTE_END_ITERATION = 30
+
+# closure: an ECO on the routed database, run as the fill step of its own variant
+ifeq ($(FLOW_VARIANT),closure)
+export POST_DENSITY_FILL_TCL = $(PROJECT_DIR)/flow/eco_closure.tcl
+endif
