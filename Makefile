@@ -3,6 +3,7 @@ NUM_CORES = 7
 WORK_HOME ?= $(CURDIR)/build/flow
 TOP = molalla_pru
 RESULTS = $(WORK_HOME)/results/asap7/$(TOP)/base
+FINAL = $(WORK_HOME)/results/asap7/$(TOP)/closure
 LOGS = $(WORK_HOME)/logs/asap7/$(TOP)/base
 
 # The platform sets its own list, so this one goes on the command line. DFFHQx4 has no scan twin.
@@ -41,7 +42,14 @@ route: cts
 	$(ORFS) route
 
 final: route
-	$(ORFS) finish
+	$(MAKE) --no-print-directory $(FINAL)/6_final.odb
+
+# The closure ECO on the routed database runs as the fill step of a flow variant of its own,
+# followed by that variant's final report and GDS.
+$(FINAL)/6_final.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco_closure.tcl
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINAL)/
+	$(ORFS) FLOW_VARIANT=closure do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # hand-off views, one openroad session for each corner
 VIEWS = $(WORK_HOME)/views
@@ -49,7 +57,7 @@ VIEWS = $(WORK_HOME)/views
 views: final
 	mkdir -p $(VIEWS)
 	for corner in slow fast typical; do \
-		FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner PROJECT_DIR=$(CURDIR) \
+		FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner PROJECT_DIR=$(CURDIR) \
 			$(OPENROAD) scripts/write_views.tcl > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
 	done
 	ls -l $(VIEWS)
@@ -92,7 +100,7 @@ check: global_place
 IMAGE_STAGE ?= 3_place
 
 image:
-	RESULTS_DIR=$(RESULTS) IMAGE_STAGE=$(IMAGE_STAGE) IMAGE=$(WORK_HOME)/$(IMAGE_STAGE).png QT_QPA_PLATFORM=offscreen \
+	RESULTS_DIR=$(if $(filter 6_final,$(IMAGE_STAGE)),$(FINAL),$(RESULTS)) IMAGE_STAGE=$(IMAGE_STAGE) IMAGE=$(WORK_HOME)/$(IMAGE_STAGE).png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit -gui flow/image.tcl
 
 # floorplan and scan targets, then the same check on a copy with one macro off its edge and the
@@ -126,16 +134,16 @@ SCAN_SHIFT_BAD = $(CURDIR)/build/checks/scan_shift_bad
 XPROP_BAD = $(CURDIR)/build/checks/xprop_bad
 
 scan_shift:
-	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) ODB=$(RESULTS)/6_final.odb \
+	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) ODB=$(FINAL)/6_final.odb \
 		$(OPENROAD) scripts/scan_shift.tcl
 
 # a copy with one stage out of shift, a constant shifted in, two stages swapped and a clock gate
 # without its test enable, each of which must fail
 scan_shift_bad:
 	mkdir -p $(SCAN_SHIFT_BAD)
-	ODB=$(RESULTS)/6_final.odb SCAN_CHAINS=$(WORK_HOME)/reports/asap7/$(TOP)/base/scan_chains.txt \
+	ODB=$(FINAL)/6_final.odb SCAN_CHAINS=$(WORK_HOME)/reports/asap7/$(TOP)/base/scan_chains.txt \
 		BROKEN_ODB=$(SCAN_SHIFT_BAD)/broken.odb $(OPENROAD) tests/cases/scan_shift_broken.tcl
-	! FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) ODB=$(SCAN_SHIFT_BAD)/broken.odb REPORT_DIR=$(SCAN_SHIFT_BAD) \
+	! FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) ODB=$(SCAN_SHIFT_BAD)/broken.odb REPORT_DIR=$(SCAN_SHIFT_BAD) \
 		$(OPENROAD) scripts/scan_shift.tcl > $(SCAN_SHIFT_BAD)/check.log
 	cat $(SCAN_SHIFT_BAD)/check.log
 	grep -q "^FAIL  clock gates " $(SCAN_SHIFT_BAD)/check.log
@@ -144,14 +152,14 @@ scan_shift_bad:
 	grep -q "^FAIL  chain 12 .* stitch recorded" $(SCAN_SHIFT_BAD)/check.log
 
 xprop:
-	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) ODB=$(RESULTS)/6_final.odb \
+	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) ODB=$(FINAL)/6_final.odb \
 		$(OPENROAD) scripts/xprop.tcl
 
 # a copy whose reg_ack register has lost its synchronous reset, which must fail
 xprop_bad:
 	mkdir -p $(XPROP_BAD)
-	ODB=$(RESULTS)/6_final.odb BROKEN_ODB=$(XPROP_BAD)/broken.odb $(OPENROAD) tests/cases/xprop_broken.tcl
-	! FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) ODB=$(XPROP_BAD)/broken.odb REPORT_DIR=$(XPROP_BAD) \
+	ODB=$(FINAL)/6_final.odb BROKEN_ODB=$(XPROP_BAD)/broken.odb $(OPENROAD) tests/cases/xprop_broken.tcl
+	! FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) ODB=$(XPROP_BAD)/broken.odb REPORT_DIR=$(XPROP_BAD) \
 		$(OPENROAD) scripts/xprop.tcl > $(XPROP_BAD)/check.log
 	cat $(XPROP_BAD)/check.log
 	grep -q "^FAIL  reg_ack " $(XPROP_BAD)/check.log
@@ -159,31 +167,31 @@ xprop_bad:
 CHECKS = $(CURDIR)/build/checks
 
 vt_share:
-	RESULTS_DIR=$(RESULTS) REPORT_DIR=$(CHECKS)/vt_share $(OPENROAD) scripts/vt_share.tcl
+	RESULTS_DIR=$(FINAL) REPORT_DIR=$(CHECKS)/vt_share $(OPENROAD) scripts/vt_share.tcl
 
 # a copy with 30% of the cells swapped to SLVT, which must fail
 vt_share_bad:
 	rm -rf $(CHECKS)/vt_share_bad
 	mkdir -p $(CHECKS)/vt_share_bad
-	ODB=$(RESULTS)/6_final.odb SWAPPED_ODB=$(CHECKS)/vt_share_bad/slvt_swapped.odb $(OPENROAD) tests/cases/vt_share_slvt_swap.tcl
+	ODB=$(FINAL)/6_final.odb SWAPPED_ODB=$(CHECKS)/vt_share_bad/slvt_swapped.odb $(OPENROAD) tests/cases/vt_share_slvt_swap.tcl
 	! ODB=$(CHECKS)/vt_share_bad/slvt_swapped.odb REPORT_DIR=$(CHECKS)/vt_share_bad $(OPENROAD) scripts/vt_share.tcl
 	grep -q "^FAIL  slvt share" $(CHECKS)/vt_share_bad/vt_share.rpt
 
 outline:
-	RESULTS_DIR=$(RESULTS) REPORT_DIR=$(CHECKS)/outline_check $(OPENROAD) scripts/outline_check.tcl
+	RESULTS_DIR=$(FINAL) REPORT_DIR=$(CHECKS)/outline_check $(OPENROAD) scripts/outline_check.tcl
 
 # a copy with the die widened on the east side, which must fail
 outline_bad:
 	rm -rf $(CHECKS)/outline_bad
 	mkdir -p $(CHECKS)/outline_bad
-	ODB=$(RESULTS)/6_final.odb RESIZED_ODB=$(CHECKS)/outline_bad/die_resized.odb $(OPENROAD) tests/cases/outline_resized_die.tcl
-	! RESULTS_DIR=$(RESULTS) ODB=$(CHECKS)/outline_bad/die_resized.odb REPORT_DIR=$(CHECKS)/outline_bad $(OPENROAD) scripts/outline_check.tcl
+	ODB=$(FINAL)/6_final.odb RESIZED_ODB=$(CHECKS)/outline_bad/die_resized.odb $(OPENROAD) tests/cases/outline_resized_die.tcl
+	! RESULTS_DIR=$(FINAL) ODB=$(CHECKS)/outline_bad/die_resized.odb REPORT_DIR=$(CHECKS)/outline_bad $(OPENROAD) scripts/outline_check.tcl
 	grep -q "^FAIL  die " $(CHECKS)/outline_bad/outline_check.rpt
 
 # one corner a session, since OpenSTA mixes the clock latencies of corners loaded together
 clock_tree:
 	for corner in fast typical slow; do \
-		FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) TIMING_CORNER=$$corner REPORT_DIR=$(CHECKS)/clock_tree_report \
+		FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) TIMING_CORNER=$$corner REPORT_DIR=$(CHECKS)/clock_tree_report \
 			$(OPENROAD) scripts/clock_tree_report.tcl || exit 1; \
 	done
 
@@ -192,8 +200,8 @@ clock_tree:
 clock_tree_bad:
 	rm -rf $(CHECKS)/clock_tree_bad
 	mkdir -p $(CHECKS)/clock_tree_bad
-	ODB=$(RESULTS)/6_final.odb SKEWED_ODB=$(CHECKS)/clock_tree_bad/skewed.odb $(OPENROAD) tests/cases/clock_tree_skew.tcl
-	! FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) ODB=$(CHECKS)/clock_tree_bad/skewed.odb TIMING_CORNER=slow \
+	ODB=$(FINAL)/6_final.odb SKEWED_ODB=$(CHECKS)/clock_tree_bad/skewed.odb $(OPENROAD) tests/cases/clock_tree_skew.tcl
+	! FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) ODB=$(CHECKS)/clock_tree_bad/skewed.odb TIMING_CORNER=slow \
 		REPORT_DIR=$(CHECKS)/clock_tree_bad $(OPENROAD) scripts/clock_tree_report.tcl
 	grep -q "^FAIL  core_clk skew" $(CHECKS)/clock_tree_bad/clock_tree_slow.rpt
 	grep -q "^FAIL  core_clk input port registers" $(CHECKS)/clock_tree_bad/clock_tree_slow.rpt
@@ -201,29 +209,30 @@ clock_tree_bad:
 IDLE_POWER_BAD = $(CHECKS)/idle_power_bad
 
 idle_power:
-	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) $(OPENROAD) scripts/idle_power.tcl
+	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) $(OPENROAD) scripts/idle_power.tcl
 
 # a netlist copy whose precoder and stream clock gates never close, which must fail on the idle ratio
 idle_power_bad:
 	mkdir -p $(IDLE_POWER_BAD)
-	NETLIST=$(RESULTS)/6_final.v BROKEN_NETLIST=$(IDLE_POWER_BAD)/gates_open.v tclsh tests/cases/idle_power_gates_open.tcl
-	! FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) NETLIST=$(IDLE_POWER_BAD)/gates_open.v REPORT_DIR=$(IDLE_POWER_BAD) \
+	NETLIST=$(FINAL)/6_final.v BROKEN_NETLIST=$(IDLE_POWER_BAD)/gates_open.v tclsh tests/cases/idle_power_gates_open.tcl
+	! FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) NETLIST=$(IDLE_POWER_BAD)/gates_open.v REPORT_DIR=$(IDLE_POWER_BAD) \
 		$(OPENROAD) scripts/idle_power.tcl > $(IDLE_POWER_BAD)/check.log
 	cat $(IDLE_POWER_BAD)/check.log
 	grep -q "^PASS  idle activity " $(IDLE_POWER_BAD)/check.log
 	grep -q "^FAIL  idle ratio " $(IDLE_POWER_BAD)/check.log
 
-# Hand-off of one revision: A from the flow's work folder, B from the folder of the ECO, which holds
-# its 6_final.odb and 6_final.gds. Every view is compressed with gzip -n, so that the compressed bytes
-# carry no time stamp, and listed in the manifest, which is committed while the views are not.
+# Hand-off of one revision: A from the flow's results, B from the ECO's results (the flow variant
+# revb of the same work folder unless ECO_DIR names another), each holding 6_final.odb and
+# 6_final.gds. Every view is compressed with gzip -n, so that the compressed bytes carry no time
+# stamp, and listed in the manifest, which is committed while the views are not.
 REVISION ?= A
-ECO_DIR ?= $(CURDIR)/build/eco
+ECO_DIR ?= $(WORK_HOME)/results/asap7/$(TOP)/revb
 HANDOFF_DIR ?= $(CURDIR)/handoff
 HANDOFF_MANIFEST ?= $(HANDOFF_DIR)/MANIFEST.csv
 HANDOFF_CHECK_DIR ?= $(CURDIR)/build/handoff_check
 HANDOFF_THREADS ?= $(NUM_CORES)
-HANDOFF_RESULTS = $(if $(filter B,$(REVISION)),$(ECO_DIR),$(RESULTS))
-HANDOFF_RUN ?= $(notdir $(if $(filter B,$(REVISION)),$(ECO_DIR),$(WORK_HOME)))
+HANDOFF_RESULTS = $(if $(filter B,$(REVISION)),$(ECO_DIR),$(FINAL))
+HANDOFF_RUN ?= $(patsubst $(CURDIR)/build/%,%,$(HANDOFF_RESULTS))
 HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
 
 # views, then for each corner the constraints of both modes, which read that corner's SPEF
@@ -269,3 +278,46 @@ handoff_check_bad:
 	cat $(CHECKS)/handoff_bad/check.log
 	grep -q "^FAIL  rev$(REVISION)/molalla_pru.v.gz  sha256 " $(CHECKS)/handoff_bad/check.log
 	test `grep -c "^FAIL  " $(CHECKS)/handoff_bad/check.log` -eq 1
+
+# Revision B: an ECO on revision A's final database, written as the flow variant revb of the same
+# work folder, so that the flow's own final report and GDS steps finish it
+REVB_RESULTS = $(WORK_HOME)/results/asap7/$(TOP)/revb
+REVB = $(ORFS) FLOW_VARIANT=revb
+REVB_FLOW = $(patsubst $(CURDIR)/build/%,%,$(WORK_HOME))
+
+.PHONY: revb revb_signoff revb_clock_bad revb_pin_bad
+
+revb: final
+	$(REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_pins.tcl RUN_LOG_NAME_STEM=5_0_pins \
+		ECO_INPUT_ODB=$(RESULTS)/6_final.odb
+	$(REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=5_1_grt \
+		ECO_INPUT_ODB=$(REVB_RESULTS)/5_0_pins.odb
+	$(REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_route.tcl RUN_LOG_NAME_STEM=5_2_route \
+		ECO_INPUT_ODB=$(REVB_RESULTS)/5_1_grt.odb
+	cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc
+	$(REVB) do-6_report do-gds
+
+revb_signoff: revb
+	signoff run signoff/$(TOP)_revb.toml -D flow=$(REVB_FLOW) -j $(NUM_CORES)
+
+# Copies of revision B with one clock buffer resized, and with mod_data[0] moved along its edge.
+# Each is a flow variant of its own and must fail the frozen check on that item.
+revb_clock_bad:
+	rm -rf $(WORK_HOME)/results/asap7/$(TOP)/revb_clock_bad $(CHECKS)/revb_clock_bad
+	mkdir -p $(WORK_HOME)/results/asap7/$(TOP)/revb_clock_bad
+	ODB=$(REVB_RESULTS)/6_final.odb BAD_ODB=$(WORK_HOME)/results/asap7/$(TOP)/revb_clock_bad/6_final.odb \
+		$(OPENROAD) tests/cases/revb_clock_buffer_resized.tcl
+	-signoff run signoff/$(TOP)_revb.toml --only frozen -D flow=$(REVB_FLOW) -D variant=revb_clock_bad \
+		--out $(CHECKS)/revb_clock_bad
+	jq -e '.checks.frozen.items[] | select(.name == "clock_tree" and .status == "fail")' \
+		$(CHECKS)/revb_clock_bad/report.json
+
+revb_pin_bad:
+	rm -rf $(WORK_HOME)/results/asap7/$(TOP)/revb_pin_bad $(CHECKS)/revb_pin_bad
+	mkdir -p $(WORK_HOME)/results/asap7/$(TOP)/revb_pin_bad
+	ODB=$(REVB_RESULTS)/6_final.odb BAD_ODB=$(WORK_HOME)/results/asap7/$(TOP)/revb_pin_bad/6_final.odb \
+		$(OPENROAD) tests/cases/revb_pin_moved.tcl
+	-signoff run signoff/$(TOP)_revb.toml --only frozen -D flow=$(REVB_FLOW) -D variant=revb_pin_bad \
+		--out $(CHECKS)/revb_pin_bad
+	jq -e '.checks.frozen.items[] | select(.name == "pins" and .status == "fail")' \
+		$(CHECKS)/revb_pin_bad/report.json

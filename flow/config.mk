@@ -82,4 +82,5 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # closure: an ECO on the routed database, run as the fill step of its own variant
 ifeq ($(FLOW_VARIANT),closure)
 export POST_DENSITY_FILL_TCL = $(PROJECT_DIR)/flow/eco_closure.tcl
+export CLOSURE_ROUTE_END_ITERATION = $(DETAILED_ROUTE_END_ITERATION)
 endif

@@ -15,8 +15,9 @@ foreach corner $::env(CORNERS) {
 }
 
 puts "before the repair"
-report_worst_slack -max
-report_worst_slack -min
+foreach corner $::env(CORNERS) {
+  report_checks -path_delay min_max -corner $corner -format end
+}
 report_tns
 
 # placement and master of every instance, to find what the repair touches
@@ -99,7 +100,10 @@ if { $fast_cells > 0.25 * $cells } {
   error "SLVT share is over 25%"
 }
 
-# reroute every net with a pin on a new or changed cell
+# Reroute. A detailed route in a session of its own routes every net again from its guide and
+# treats wires already in the database as obstacles, so every signal wire is taken out first. The
+# guides of the nets with a pin on a new or changed cell come from the incremental global route,
+# the others stay as they were.
 if { [llength $touched] == 0 } {
   global_route -end_incremental
 } else {
@@ -108,20 +112,18 @@ if { [llength $touched] == 0 } {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net ne "NULL" && ![$net isSpecial] } {
-        dict set nets [$net getName] $net
+        dict set nets [$net getName] 1
       }
     }
   }
-  foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
+  puts "closure repair: [dict size $nets] nets with a new or changed pin"
+  global_route -end_incremental
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "closure repair: [dict size $nets] nets rerouted"
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -droute_end_iter $::env(CLOSURE_ROUTE_END_ITERATION) -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -135,8 +137,9 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $results/closure_out.spef
 }
 puts "after the repair"
-report_worst_slack -max
-report_worst_slack -min
+foreach corner $::env(CORNERS) {
+  report_checks -path_delay min_max -corner $corner -format end
+}
 report_tns
 
 orfs_write_db $results/6_1_fill.odb

@@ -8,8 +8,8 @@ flow = "flow"
 
 [files]
 synth = "build/$flow/results/asap7/molalla_pru/base/1_2_yosys.v"
-odb = "build/$flow/results/asap7/molalla_pru/base/6_final.odb"
-gds = "build/$flow/results/asap7/molalla_pru/base/6_final.gds"
+odb = "build/$flow/results/asap7/molalla_pru/closure/6_final.odb"
+gds = "build/$flow/results/asap7/molalla_pru/closure/6_final.gds"
 
 [[mode]]
 name = "func"
