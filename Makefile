@@ -289,7 +289,7 @@ REVB_FLOW = $(patsubst $(CURDIR)/build/%,%,$(WORK_HOME))
 
 revb: final
 	$(REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_pins.tcl RUN_LOG_NAME_STEM=5_0_pins \
-		ECO_INPUT_ODB=$(RESULTS)/6_final.odb
+		ECO_INPUT_ODB=$(FINAL)/6_final.odb
 	$(REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=5_1_grt \
 		ECO_INPUT_ODB=$(REVB_RESULTS)/5_0_pins.odb
 	$(REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_route.tcl RUN_LOG_NAME_STEM=5_2_route \
