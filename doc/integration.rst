@@ -1,0 +1,536 @@
+Molalla-PRU integration
+=======================
+
+Molalla-PRU is delivered as one flat hard block, ``molalla_pru``, on ASAP7. The modem carries two
+instances, one per polarization. Samples enter from the modulator on the west edge and leave for the DAC
+serializers on the east edge. The report port from the return-path demodulator and the register port run
+on their own clocks, and the register port, the core clock and scan sit on the south edge. Behaviour at
+the ports is given in the interface specification, and the derivation of every size and budget in the
+specification.
+
+The block is delivered in two revisions. Revision B is an ECO on revision A's routed database and
+differs from it only where this table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - Report bus (``rpt_*``)
+     - west edge, north end, M4
+     - north edge, west end, M5
+   * - Modulator input budget (``mod_*``)
+     - 400 ps
+     - 500 ps
+   * - DAC output budget (``dac_*``)
+     - 400 ps
+     - 480 ps
+   * - Clock tree, other pins, outline, grid
+     - as built
+     - as revision A (frozen)
+   * - Source of the views
+     - the flow's final database
+     - the ECO's final database
+
+Both revisions are equivalent to revision A's netlist. Revision B is used if the top level moves the
+return-path demodulator.
+
+Outline and layers
+------------------
+
+The die is 193.968 x 125.280 um and the core 193.536 x 120.960 um, with its lower-left corner at
+(0.216, 2.160) um. The origin is the lower-left corner of the die. Signals use M1 to M7, and M8 and M9
+carry only the supply grid. Revision A's abstract obstructs M1 to M9 over the whole block from y = 0
+to y = 124.979 um, so the chip routes nothing across the block. The strip of 0.301 um along the north
+die edge holds no shape of revision A but should be kept clear as well, because revision B puts the
+report pins there.
+
+The nine memory macros are kit abstracts without layout. The GDS places them as references to cells of
+the kit's names (``fakeregfile_128x64``, ``fakeram7_128x64``, ``fakeram_256x64``, ``fakeram7_256x32``)
+and does not define those cells, so the chip's merge must supply them or accept them empty.
+
+Pins
+----
+
+Sample pins, and in revision A the report pins, are on M4 on the west and east edges, 0.096 x 0.024 um,
+on every fourth M4 track (0.192 um pitch). Pins on the south edge are on M5. ``core_clk`` and
+``core_rst_n`` are 0.024 x 0.096 um and fixed by the pin script, and the register, scan and test pins
+are 0.024 x 0.084 um in the order that the pin placer chose within their half of the edge. Coordinates
+are pin centres in um. Each pin's exact shape is in the LEF of its revision.
+
+Revision A
+~~~~~~~~~~
+
+The figures are read from the final database of run r1. The pin script fixes the west, east and
+``core_clk`` pins, so these coordinates hold for every run of the current flow. The south-edge
+register and scan pins keep their half of the edge but may be ordered differently by a later run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 7 25 34
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span
+     - Order
+   * - ``mod_data[79:0]``, ``mod_valid``
+     - west
+     - M4
+     - y = 70.380 to 55.020
+     - north to south: ``mod_data[0]`` to ``[39]``, ``mod_valid`` at y = 62.700, ``mod_data[40]`` to
+       ``[79]``
+   * - ``dac_data[79:0]``, ``dac_valid``
+     - east
+     - M4
+     - y = 70.380 to 55.020
+     - as ``mod_*``, ``dac_valid`` at y = 62.700
+   * - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``, ``rpt_clk``, ``rpt_rst_n``
+     - west
+     - M4
+     - y = 123.084 to 110.220
+     - north to south: ``rpt_valid``, ``rpt_ready``, ``rpt_data[0]`` to ``[31]``, ``rpt_clk`` at
+       y = 116.556, ``rpt_rst_n`` at y = 116.364, ``rpt_data[32]`` to ``[63]``
+   * - ``reg_*`` (81 pins)
+     - south
+     - M5
+     - x = 15.660 to 82.572
+     - ``reg_rst_n`` at x = 15.660, ``reg_clk`` at x = 19.980, the others from x = 32.076 in the
+       placer's order
+   * - ``core_clk``, ``core_rst_n``
+     - south
+     - M5
+     - x = 96.972, 97.164
+     - west to east
+   * - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south
+     - M5
+     - x = 102.060 to 183.084
+     - placer's order, ``test_mode`` at x = 103.980, ``scan_en`` at x = 104.556
+   * - ``VDD``, ``VSS``
+     - over the block
+     - M9
+     - y = 2.151 to 123.129
+     - one pin shape for each M9 strap (Power grid)
+
+Revision B
+~~~~~~~~~~
+
+Revision B moves the 67 report pins and nothing else. They run along the north edge from its west end,
+on M5, on every fourth M5 track from the first track east of the core's west edge, in revision A's order
+taken from the north-west corner: ``rpt_valid``, ``rpt_ready``, ``rpt_data[0]`` to ``[31]``,
+``rpt_clk``, ``rpt_rst_n``, ``rpt_data[32]`` to ``[63]``, west to east. Their shape is that of the
+south edge's fixed M5 pins. Cells that hold a field name in the form ``revB.name`` are filled from the
+final database of the revision B ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 7 25 34
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span
+     - Order
+   * - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``, ``rpt_clk``, ``rpt_rst_n``
+     - north
+     - M5
+     - x = ``revB.rpt_first_x`` to ``revB.rpt_last_x``, y = 125.232
+     - west to east as above, ``rpt_clk`` at x = ``revB.rpt_clk_x``
+   * - all other pins
+     - as revision A
+     - as revision A
+     - as revision A
+     - as revision A
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. No phase relation between them is required, and the
+block needs no clock from the chip beyond these three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 32 26
+
+   * - Clock
+     - func period
+     - shift period
+     - Domain
+     - Tree at SS, limit (run r1)
+   * - ``core_clk``
+     - 1.000 ns
+     - 10 ns
+     - sample path, loop engine, core side of the crossings
+     - insertion 400 ps (334.7), skew 120 ps (71.3)
+   * - ``rpt_clk``
+     - 1.250 ns
+     - 10 ns
+     - report port, pacing, FIFO words and write pointer
+     - insertion 250 ps, skew 80 ps
+   * - ``reg_clk``
+     - 10.0 ns
+     - 10 ns
+     - register handshake, reg side
+     - insertion 250 ps, skew 80 ps
+
+``core_clk`` has a setup uncertainty of 30 ps and a hold uncertainty of 8 ps, and the same figures apply
+to the other clocks. The chip's clock source latency is not part of the block's budgets, since the port
+budgets count from the block's own mean clock arrival (Port budgets).
+
+Resets
+------
+
+The resets are active low, asserted asynchronously and released through a synchronizer in every domain
+that uses them. The chip may drive them from any clock or none. Each pin is bounded at 500 ps to its
+first synchronizer flop and has no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 44 24
+
+   * - Reset
+     - Edge
+     - Clears
+     - Minimum low
+   * - ``core_rst_n``
+     - south
+     - core domain, both sides of the report FIFO and of the register handshake
+     - 50 ns
+   * - ``rpt_rst_n``
+     - with the report bus
+     - report port and both sides of the report FIFO
+     - 6.25 ns
+   * - ``reg_rst_n``
+     - south
+     - both sides of the register handshake
+     - 50 ns
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, from the launching register to the pin or from the pin to
+the capturing register, counted from the mean clock arrival at the block's registers on that clock. In
+the delivered SDC it is a ``-reference_pin`` on the register nearest that mean at the corner of the file.
+Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF, and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 14 14 14
+
+   * - Ports
+     - Clock
+     - Direction
+     - func, revision A
+     - func, revision B
+     - shift
+   * - ``mod_valid``, ``mod_data``
+     - core_clk
+     - input
+     - 400 ps
+     - 500 ps
+     - 5 ns
+   * - ``dac_valid``, ``dac_data``
+     - core_clk
+     - output
+     - 400 ps
+     - 480 ps
+     - 5 ns
+   * - ``rpt_valid``, ``rpt_data``
+     - rpt_clk
+     - input
+     - 560 ps
+     - 560 ps
+     - 5 ns
+   * - ``rpt_ready``
+     - rpt_clk
+     - output
+     - 560 ps
+     - 560 ps
+     - 5 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - reg_clk
+     - input
+     - 5 ns
+     - 5 ns
+     - 5 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - reg_clk
+     - output
+     - 5 ns
+     - 5 ns
+     - 5 ns
+   * - ``scan_in``, ``scan_out``
+     - chain clock
+     - input, output
+     - constant
+     - constant
+     - 5 ns
+   * - ``test_mode``, ``scan_en``
+     -
+     - input
+     - 0
+     - 0
+     - 1
+
+In shift every clock runs at 10 ns and the resets are held high. The flow holds the ``mod_*`` and
+``dac_*`` ports to revision B's budgets from the first placement, so that the ECO need not touch the
+frozen clock tree.
+
+Modes and scan
+--------------
+
+The modes are func and shift. In func, ``test_mode`` and ``scan_en`` are 0, and ``scan_out`` is held low.
+In shift, both are 1, every scan flip-flop takes its scan input, every clock gate is open and the reset
+pins drive the synchronized resets directly. The tester changes ``scan_en`` only between shift cycles.
+
+Every flip-flop except those of the reset synchronizers is on one of 16 chains, each on one clock. The
+chains are stitched by location after placement, so their lengths and order belong to the run. Revision
+B keeps revision A's chains, since the ECO adds no flip-flop. The stitched order of each chain is in the
+run's ``scan_chains.txt`` report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Chain ports
+     - Clock
+     - Flip-flops per chain (run r1)
+     - Order of the core chains
+   * - ``scan_in[0]`` to ``[13]``, ``scan_out[0]`` to ``[13]``
+     - core_clk
+     - 417 or 418
+     - west to east
+   * - ``scan_in[14]``, ``scan_out[14]``
+     - rpt_clk
+     - 272
+     -
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - reg_clk
+     - 88
+     -
+
+Power grid and supply
+---------------------
+
+``VDD`` and ``VSS`` are the only supplies, at 0.63 V at SS and 0.70 V at TT. Standard cells take their
+supply from M1 and M2 rails. The main straps are on M8 (east-west) and M9 (north-south), 2 um wide, with
+a VDD and a VSS strap in every 5.4 um. M7 straps of 0.544 um every 10.8 um under the M9 straps and short
+M5 straps over the memories join the rails and the memories' M4 supply pins to the mesh. The block pins
+are the M9 straps along their whole length, from y = 2.151 to 123.129 um.
+
+Run r1 was built with the earlier grid of 1.6 um straps every 10.8 um, 18 M9 pins of each net. The
+closing run of revision A carries the grid above, and revision B keeps that run's grid.
+
+The chip feeds the block at points on the ends of its M9 straps, like bumps, one of each net for every
+50 um along the north and the south edge. Sign-off places its supply sources there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 37 37
+
+   * - Net
+     - Layer
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - M9
+     - 27.216, 75.816, 124.416, 173.016
+     - 2.9 (south end) and 122.4 (north end)
+   * - ``VSS``
+     - M9
+     - 24.516, 73.116, 127.116, 175.716
+     - 2.9 (south end) and 122.4 (north end)
+
+Static IR drop inside the block is at most 2% of the supply on each rail, from these points, with 2 mW
+for each delay-line macro and 0.5 mW for each other memory. The chip's own drop up to the feed points
+adds to it and must be budgeted at the top level.
+
+Power
+-----
+
+Power is analysed at TT (0.70 V, 25 C) in func with extracted parasitics and the activity of the
+testbench's sustained workload on the final netlist. The memories have a typical Liberty view only, so
+every figure that includes them is an estimate. The idle state is MUTE set with the modulator still
+sending at the full rate, no reports, no register traffic and all clocks running. Sign-off averages over
+its whole workload run, while the project's idle script reads the sustained window and the idle window
+apart, so their figures differ.
+
+Run r1 predates the current grid and clock-tree fixes, so its figures are given only for orientation.
+Cells that hold a field name in the form ``revA.name`` or ``revB.name`` are filled from the closing run
+of that revision: the run that gives revision A its sign-off verdict, and the sign-off run of the
+revision B ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run r1
+     - Revision A
+     - Revision B
+   * - Total power, sign-off workload (mW)
+     - 25.85
+     - ``revA.power_mw``
+     - ``revB.power_mw``
+   * - of which memories, estimate (mW)
+     - 17.56
+     - ``revA.macro_power_mw``
+     - ``revB.macro_power_mw``
+   * - of which clock network (mW)
+     - 1.82
+     - ``revA.clock_power_mw``
+     - ``revB.clock_power_mw``
+   * - Standard-cell power, sustained window (mW)
+     - 40.486
+     - ``revA.sustained_cell_mw``
+     - ``revB.sustained_cell_mw``
+   * - Standard-cell power, idle window (mW)
+     - 1.341
+     - ``revA.idle_cell_mw``
+     - ``revB.idle_cell_mw``
+   * - Idle ratio, at most 15%
+     - 3.3%
+     - ``revA.idle_ratio_pct``
+     - ``revB.idle_ratio_pct``
+   * - Static IR drop, VDD and VSS, at most 2%
+     - 2.58%, 2.81%
+     - ``revA.ir_drop_pct``
+     - ``revB.ir_drop_pct``
+
+Hand-off views
+--------------
+
+``make handoff REVISION=A`` writes revision A from the flow's final database, and
+``make handoff REVISION=B`` writes revision B from the ECO's results (``ECO_DIR``, by default the flow
+variant ``revb`` of the same work folder). Either folder must hold ``6_final.odb`` and ``6_final.gds``.
+Each view is written by an OpenROAD session of its own corner, or of its own mode and corner,
+compressed with ``gzip -n`` and listed in ``handoff/MANIFEST.csv``. The views themselves are not kept
+in the repository, and the manifest is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - File in ``handoff/revA`` and ``handoff/revB``
+     - Contents
+     - Compared as
+   * - ``molalla_pru.odb.gz``
+     - routed database, as the final stage wrote it
+     - bytes
+   * - ``molalla_pru.gds.gz``
+     - layout with the standard cells merged
+     - bytes, dates zeroed
+   * - ``molalla_pru.v.gz``
+     - netlist without physical-only cells
+     - bytes
+   * - ``molalla_pru.lef.gz``
+     - abstract, pins and obstructions
+     - bytes
+   * - ``molalla_pru_slow.lib.gz``, ``_typical``, ``_fast``
+     - timing model of each corner, func mode, port drivers left out
+     - statements of every group sorted
+   * - ``molalla_pru_slow.spef.gz``, ``_typical``, ``_fast``
+     - parasitics of each corner
+     - bytes, ``*DATE`` line left out
+   * - ``molalla_pru_func_slow.sdc.gz`` and the other five of func and shift at each corner
+     - constraints of that mode as sign-off reads them at that corner
+     - commands sorted
+
+Times in the SDC and the Liberty files are in ps and capacitances in fF, as in the kit's Liberty. ASAP7
+has one set of extraction rules, so the three SPEF files hold the same parasitics. They are extracted
+with the kit's via resistances, as sign-off extracts them. Each corner has its own SDC because the
+register nearest the mean clock arrival, which carries the port budgets, is chosen at that corner.
+
+The manifest holds, for each file, its path, size and sha256, the comparison that its check uses with
+the checksum for it, the run whose database it comes from and the commit of that run.
+``make handoff_check REVISION=A`` writes the views again into ``build/handoff_check`` and compares each
+with its manifest row. Writing the views of one database twice gives the same bytes for the database,
+the netlist and the LEF, which are therefore compared as compressed, since ``gzip -n`` stores no name and
+no time. A routed database read and written again by OpenROAD also keeps every byte. The other views
+are compared in a canonical form, uncompressed:
+
+- The GDS is the final stage's file, and klayout stamps the write time into every library and structure
+  header whenever it writes the layout again, as a rebuilt final stage does. It is compared with the
+  twelve date words of every BGNLIB and BGNSTR record set to zero and every other byte kept.
+- The SPEF carries the time of its extraction in its ``*DATE`` line, and is compared without that line.
+- The timing model lists the timing groups of a pin in an order that changes from one session to the
+  next. It is compared with the statements of every group sorted, at every level, with their
+  indentation removed.
+- The SDC lists the derates of the memory cells in an order that changes from one session to the next.
+  It is compared as its commands sorted, each with its continuation lines joined.
+
+``make handoff_check_bad REVISION=A`` compares ``handoff/revA`` with a copy of the manifest in which the
+netlist's checksum is changed, and passes only if that file alone fails.
+
+Limits and open items
+---------------------
+
+The block is not signed off. Every open item below stands against revision A, and revision B inherits
+it unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Item
+     - State
+     - Shown by
+   * - Static IR drop
+     - VDD 2.58% and VSS 2.81% on the earlier grid. The current grid read 1.33% laid on r1's database,
+       not yet routed.
+     - run r1
+   * - DRC in the memories' via stacks
+     - M6.W.2 and V7.M7.EN.1, one marker each. The stacks now have six rows of cuts, not yet routed.
+     - run r1
+   * - Setup, func, SS
+     - -18.0 ps on nine interpolator endpoints. Repair now keeps 15 ps of margin, not yet routed.
+     - run r1
+   * - Hold, shift
+     - -65.2 ps at SS from ``scan_in`` to the first flip-flop of a chain. The flow now repairs these
+       paths, not yet routed.
+     - run r1
+   * - Clock-pin slew, TT
+     - 100.2 ps on 18 registers beside the memories' clock pins, against 60 ps. Each memory now has
+       its own clock buffer, not yet routed.
+     - run r1
+   * - Slew on ``scan_en``
+     - 422 ps against 320 ps. Repair now keeps 30% slew margin, not yet routed.
+     - run r1
+   * - Scan port buffers
+     - 32 scan ports had no buffer. A hook after global placement now buffers them, not yet routed.
+     - run r1
+   * - Detailed routing of the current flow
+     - Run a3 stopped with 23 M3 markers against the VSS via stacks and ran out of memory. The stacks
+       now have two columns of cuts, and detailed routing has an end to its passes.
+     - run a3
+   * - Revision B
+     - The ECO, its sign-off configuration and its database are not complete. The report pin
+       coordinates and every revision B figure come from its final database.
+     - no run yet
+   * - Hand-off views
+     - Written so far from run r1's database only, to prove that they can be written again. The
+       committed manifest is written from the closing run of each revision.
+     - ``make handoff_check`` on r1
+   * - Memory models
+     - Typical Liberty only, with a 10% derate. Timing and power figures that include the memories are
+       estimates, and the GDS references the memories without defining them.
+     - kit
+   * - Cell count
+     - 72,765 synthesized cells, 52% above the estimate of 48,000 and below the ceiling of 96,000.
+     - runs s1, s2, p5
+   * - Timing model
+     - func mode only. The scan ports are constant in it, and shift is timed from the SDC and the
+       netlist.
+     - hand-off views
+   * - Four-state simulation
+     - Bits of the loop engine's fill count stay unknown through the core reset in the netlist, because
+       the synthesized clear reads its own output. No output depends on them.
+     - run r1
+   * - Surviving mutants
+     - Two. A ``test_mode`` stuck-at on a ``scan_out`` gate whose other input is tied low until the
+       chains are stitched, and bit 2 of a 4-bit sum compared with 8, where only bit 3 decides. Neither
+       can change an output of the RTL.
+     - run r1
