@@ -4,8 +4,8 @@ Molalla-PRU design review
 The plan was reviewed against the requirements before design work, by working concrete cases through it.
 Rows R1 to R9 are the faults of the first review and S1 to S5 those of a second. Rows C1 to C3 record the
 architecture changes made since, each reviewed against the case that it answers. Rows V1 to V4 are the
-faults found by a review of those architecture changes. Bench runs are named as in the specification
-(Verification).
+faults found by a review of those architecture changes. Rows P1 to P6 are the findings of the review of
+the first full pass (run r1). Bench runs are named as in the specification (Verification).
 
 .. list-table::
    :header-rows: 1
@@ -179,4 +179,54 @@ faults found by a review of those architecture changes. Bench runs are named as 
      - low
      - The idle figure is measured in the workload run from 300 core_clk cycles after MUTE is set, over an
        idle window of at least 2,000 cycles.
-     - bench run workload, and the idle-power script (planned)
+     - bench run workload, and the idle-power script (make idle_power)
+   * - P1
+     - scan_en was timed in the flow at 1 GHz with a 400 ps outside budget, although it is a constant in
+       both modes. After the tree, 443 endpoints missed setup, nearly all scan_en's, and repair spent
+       228 resizes, 19 buffers and 16 clones on them and still ended at -6.9 ps on a report FIFO flop
+       (run a3).
+     - medium
+     - The flow holds scan_en to the shift mode's 5 ns from its port in every domain
+       (``set_max_delay``, flow only), and repair still keeps its slew and capacitance. After the tree
+       75 endpoints missed setup, repair spent 100 resizes and no buffer, and ended at +12.2 ps. The
+       hold buffers after the tree fell from 1,241 to 81, with the clock gates also moved (P2). At detailed placement (ideal clocks) the cell
+       count went from 75,988 to 75,741 and the area from 9,609.9 to 9,587.8 um2, with the worst slack
+       at -3.3 and -7.0 ps (runs a3 and r2, log of each stage).
+     - runs a3 and r2, clock tree stage
+   * - P2
+     - The coarse clock gates were placed by the global placer, which does not weigh their high-fanout
+       gated nets, so each sat beside the logic of its enable. The precoder's gate stood 128 um west of
+       the centroid of the 1,803 registers that it clocks.
+     - medium
+     - The clock tree hook moves each gate to the centroid of the registers that it clocks and legalises
+       it before the tree is built. The own clock tree report gives the insertion delay of each gated
+       subtree and of the ungated registers at SS.
+     - run r2, clock tree stage log and make clock_tree
+   * - P3
+     - The sample port registers were read as 44 ps from the mean arrival in r1, against sign-off's
+       50 ps, with the tree frozen for revision B.
+     - low
+     - The 44 ps figure is shift mode's, at the chain ends on scan_out, where the bar is 500 ps. In func
+       the sample port registers of r1 were at most 27.2 ps from the mean (sign-off, port_skew/func/SS).
+       The own clock tree report now holds the sample port registers to 35 ps of the mean at every
+       corner, and its bad copy (an input register moved onto the root net) fails on it.
+     - make clock_tree and clock_tree_bad
+   * - P4
+     - The precoder's cross-product stage starts at x1 scan flops whose outputs reach the multipliers
+       through two levels of buffers.
+     - low
+     - Worked only if the stage is among the worst paths after routing. It is not: see the run record of
+       the closing run for the worst paths by mode and corner.
+     - run record of the closing run
+   * - P5
+     - Rows R4 and S5 waited for a routed run.
+     - low
+     - R4 and S5 now name the closing run's figures.
+     - rows R4 and S5
+   * - P6
+     - Every figure of the README and of the record of sign-off figures came from r1, a flow that has
+       since changed.
+     - low
+     - The closing run is recorded with ``signoff run --record``, and every figure names its run and
+       commit.
+     - README and runs/signoff.csv
