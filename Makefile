@@ -65,26 +65,33 @@ views: final
 # The whole sign-off: the command, then the project's own checks. A miss of an own check that stands
 # in signoff/pending is reported as open; any other miss fails the target. Each own check is also run
 # on its bad input, where it must fail.
-signoff: views
+signoff: views revb
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES)
 	$(MAKE) --no-print-directory own_checks
+	signoff run signoff/$(TOP)_revb.toml -D flow=$(REVB_FLOW) -j $(NUM_CORES)
+	$(MAKE) --no-print-directory own_checks FINAL=$(REVB_RESULTS) OWN_LOGS=$(WORK_HOME)/revb_checks \
+		CHECKS=$(CURDIR)/build/checks/revb
+	$(MAKE) --no-print-directory handoff REVISION=A
+	$(MAKE) --no-print-directory handoff REVISION=B
+
+OWN_LOGS ?= $(WORK_HOME)
 
 own_checks:
-	@status=0; \
+	@mkdir -p $(OWN_LOGS); status=0; \
 	for check in $(OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check > $(WORK_HOME)/$$check.log 2>&1; then \
+		if $(MAKE) --no-print-directory $$check > $(OWN_LOGS)/$$check.log 2>&1; then \
 			echo "PASS  $$check"; \
 		elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
 			echo "OPEN  $$check, listed in signoff/pending"; \
 		else \
-			echo "FAIL  $$check, see $(WORK_HOME)/$$check.log"; status=1; \
+			echo "FAIL  $$check, see $(OWN_LOGS)/$$check.log"; status=1; \
 		fi; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory $${check}_bad > $(WORK_HOME)/$${check}_bad.log 2>&1; then \
+		if $(MAKE) --no-print-directory $${check}_bad > $(OWN_LOGS)/$${check}_bad.log 2>&1; then \
 			echo "PASS  $${check} fails on its bad input"; \
 		else \
-			echo "FAIL  $${check} on its bad input, see $(WORK_HOME)/$${check}_bad.log"; status=1; \
+			echo "FAIL  $${check} on its bad input, see $(OWN_LOGS)/$${check}_bad.log"; status=1; \
 		fi; \
 	done; \
 	exit $$status
