@@ -351,17 +351,15 @@ adds to it and must be budgeted at the top level.
 Power
 -----
 
-Power is analysed at TT (0.70 V, 25 C) in func with extracted parasitics and the activity of the
-testbench's sustained workload on the final netlist. The memories have a typical Liberty view only, so
-every figure that includes them is an estimate. The idle state is MUTE set with the modulator still
-sending at the full rate, no reports, no register traffic and all clocks running. Sign-off averages over
-its whole workload run, while the project's idle script reads the sustained window and the idle window
-apart, so their figures differ.
+Power is analysed at the typical corner (TT, 0.70 V, 25 C) in func mode, with parasitics extracted from
+the final layout and the activity of the testbench's workload run (``+test=workload``) simulated on the
+final netlist without cell delays. Every pin, clock pins included, takes its activity from that
+simulation, so clock gating counts and glitch power does not. The memories have a typical Liberty view
+only, so every figure that includes them is an estimate.
 
-Run r1 predates the current grid and clock-tree fixes, so its figures are given only for orientation.
-Cells that hold a field name in the form ``revA.name`` or ``revB.name`` are filled from the closing run
-of that revision: the run that gives revision A its sign-off verdict, and the sign-off run of the
-revision B ECO.
+Run r1 predates the current grid, and its figures are given for orientation. Cells that hold a field
+name in the form ``revA.name`` or ``revB.name`` are filled from the closing run of that revision, which
+is the run that gives revision A its sign-off verdict and the sign-off run of the revision B ECO.
 
 .. list-table::
    :header-rows: 1
@@ -371,18 +369,6 @@ revision B ECO.
      - Run r1
      - Revision A
      - Revision B
-   * - Total power, sign-off workload (mW)
-     - 25.85
-     - ``revA.power_mw``
-     - ``revB.power_mw``
-   * - of which memories, estimate (mW)
-     - 17.56
-     - ``revA.macro_power_mw``
-     - ``revB.macro_power_mw``
-   * - of which clock network (mW)
-     - 1.82
-     - ``revA.clock_power_mw``
-     - ``revB.clock_power_mw``
    * - Standard-cell power, sustained window (mW)
      - 40.486
      - ``revA.sustained_cell_mw``
@@ -395,10 +381,224 @@ revision B ECO.
      - 3.3%
      - ``revA.idle_ratio_pct``
      - ``revB.idle_ratio_pct``
-   * - Static IR drop, VDD and VSS, at most 2%
+   * - Sign-off total, whole run (mW)
+     - 25.85
+     - ``revA.power_mw``
+     - ``revB.power_mw``
+   * - of which memories, estimate (mW)
+     - 17.56
+     - ``revA.macro_power_mw``
+     - ``revB.macro_power_mw``
+   * - Static IR drop, ``VDD`` and ``VSS``, whole run, at most 2%
      - 2.58%, 2.81%
      - ``revA.ir_drop_pct``
      - ``revB.ir_drop_pct``
+   * - Static IR drop, ``VDD`` and ``VSS``, sustained window, at most 2%
+     - 7.14%, 8.15%
+     - ``revA.sustained_ir_drop_pct``
+     - ``revB.sustained_ir_drop_pct``
+
+Workload windows
+~~~~~~~~~~~~~~~~
+
+The workload run prints the bounds of its two measurement windows as ``FIGURE`` lines, in ns at a
+rising edge of ``core_clk``. The sustained window opens 420 cycles after the loops start tracking and
+closes at the end of the round of register reads that crosses 2,000 cycles. The idle window opens
+300 cycles after ``dac_valid`` falls under MUTE, which leaves the 256-word flush of the delay lines
+behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 40 20
+
+   * - Window
+     - Bounds
+     - State of the block
+     - Run r1 (ns)
+   * - Whole run
+     - start and end of the run
+     - reset, register checks, table loads, latency measurement, both windows below
+     - 0 to 17,128
+   * - Sustained
+     - ``busy_start_ns``, ``busy_end_ns``
+     - both streams at 2 samples per cycle, reports offered continuously, both loops tracking, register
+       reads of the status and the histories
+     - 12,438.5 to 14,587.5 (2,149 cycles)
+   * - Idle
+     - ``idle_start_ns``, ``idle_end_ns``
+     - MUTE set, the modulator sending at the full rate, no reports, no register traffic, all clocks
+       running
+     - 14,948.5 to 16,948.5 (2,000 cycles)
+
+Idle power
+~~~~~~~~~~
+
+``make idle_power`` measures the idle figure on the final netlist. It simulates the workload run with
+Verilator, dumps the activity from the start of the sustained window, cuts the dump into the two windows
+and reads each window into OpenSTA with the func constraints, propagated clocks and the flow's SPEF. The
+standard-cell figure is the power of the whole design less that of the nine memory instances, so it
+includes the clock tree, the clock gates and the port registers. The specification limits the idle
+figure to 15% of the sustained one. ``make idle_power_bad`` repeats the measurement on a copy of the
+netlist whose precoder and stream clock gates never close, and passes only if the ratio then fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Window (run r1)
+     - Standard cells (mW)
+     - Memories, left out (mW)
+   * - Sustained
+     - 40.486
+     - 28.174
+   * - Idle
+     - 1.341
+     - 1.160
+   * - Idle ratio
+     - 3.3% (at most 15%)
+     -
+
+In the idle window the memories draw only their Liberty leakage, 0.129 mW each.
+
+Sign-off's power figure
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check reports 25.85 mW for run r1, less than the 40.486 mW that the sustained window
+draws in standard cells alone. The two differ in their window and in what they count, and agree once
+both are aligned. The corner and the Liberty files are the same in both, and so are the parasitics,
+because the flow's SPEF and sign-off's extraction both hold 93.834 pF on 75,650 nets. Both count the
+clock network.
+
+Sign-off averages its activity over the whole workload run unless its ``[power]`` table sets a window.
+Of the 17,128 ns of the run, 12,438.5 ns come before the sustained window, while the block is configured
+through the 100 MHz register port and the streams run only for the latency measurement. The table below
+splits the run into consecutive windows, each measured with the idle script's method on the same
+simulation dumped from time zero. The energies add up to the whole run's within 0.8%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 20 20
+
+   * - Window (run r1)
+     - Span (ns)
+     - Standard cells (mW)
+     - Energy (nJ)
+   * - Before the sustained window
+     - 0 to 12,438.5
+     - 3.418
+     - 42.5
+   * - Sustained
+     - 12,438.5 to 14,587.5
+     - 40.486
+     - 87.0
+   * - MUTE write and flush
+     - 14,587.5 to 14,948.5
+     - 22.687
+     - 8.2
+   * - Idle
+     - 14,948.5 to 16,948.5
+     - 1.341
+     - 2.7
+   * - After the idle window
+     - 16,948.5 to 17,127
+     - 1.355
+     - 0.2
+   * - Whole run
+     - 0 to 17,127
+     - 8.273
+     - 141.7
+
+Sign-off's total also includes the memories. Their figure is Liberty's power plus the specification's
+IR assumption of 2 mW for each delay-line macro and 0.5 mW for each other memory (10.5 mW together),
+which sign-off adds to each instance rather than putting in place of Liberty's figure. Sign-off's power
+check, run with its window set to the sustained window (``from_ns = "busy_start_ns"`` and
+``to_ns = "busy_end_ns"``), gives the same standard-cell power as the idle script within 0.3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (run r1, mW)
+     - Whole run
+     - Sustained window
+     - Idle script
+   * - ``power_mw``
+     - 25.85
+     - 79.38
+     -
+   * - ``macro_power_mw``
+     - 17.56
+     - 38.80
+     -
+   * - of which Liberty
+     - 7.06
+     - 28.30
+     - 28.174 (sustained)
+   * - of which the IR assumption
+     - 10.50
+     - 10.50
+     -
+   * - Standard cells (``power_mw`` less ``macro_power_mw``)
+     - 8.29
+     - 40.58
+     - 8.273 (whole), 40.486 (sustained)
+   * - ``clock_power_mw``
+     - 1.82
+     - 6.46
+     -
+   * - ``sequential_power_mw``
+     - 2.49
+     - 10.49
+     -
+   * - ``combinational_power_mw``
+     - 3.98
+     - 23.63
+     -
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Sign-off computes the static drop at the power of its workload window, which is the whole-run average
+unless a window is set. The sustained window is the block's normal state in service and draws 3.07
+times that average. The drop was measured at both windows, with the feed points of the grid in
+question.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Grid, database (run r1)
+     - Window, ``power_mw``
+     - ``VDD``
+     - ``VSS``
+   * - Earlier grid, routed r1
+     - whole run, 25.85
+     - 2.58%
+     - 2.81%
+   * - Earlier grid, routed r1
+     - sustained, 79.38
+     - 7.14%
+     - 8.15%
+   * - Current grid laid on r1
+     - whole run, 25.86
+     - 1.33%
+     - 1.31%
+   * - Current grid laid on r1
+     - sustained, 79.38
+     - 3.67%
+     - 4.17%
+
+The current grid meets the specification's 2% at the whole-run average but not at full load, where
+the drop is 3.67% on ``VDD`` and 4.17% on ``VSS``. The worst ``VDD`` node is a clock buffer of the
+stream 1 gated clock at (26.946, 14.31) um, west of the stream 1 delay-line macros, and the worst
+``VSS`` node is at (39.933, 108.54) um, between the two delay-line macros of stream 0. Almost half of
+the sustained figure is memory power, with Liberty's 28.30 mW counted on top of the 10.5 mW of the IR
+assumption, so the figure is an estimate and higher than the assumption alone would give. If the drop
+scaled with the total current, the 40.58 mW of standard cells with the IR assumption alone for the
+memories (51.1 mW) would still give about 2.7% on ``VSS``. This linear estimate is not a run.
+
+The drop at the sustained window is therefore a known limit of revision A. Sign-off does not see it
+while its power window is the whole run.
 
 Hand-off views
 --------------

@@ -716,7 +716,10 @@ for every 50 um along the north edge and along the south edge, at the ends of th
 feeding every M9 strap along its whole length would hide the drop along the straps.
 
 Static IR drop is at most 2% of the supply on each rail, with 2 mW for each delay-line macro and 0.5 mW
-for each other SRAM, 10.5 mW for the nine. The block is one level, so the whole 2% is its own.
+for each other SRAM, 10.5 mW for the nine. The block is one level, so the whole 2% is its own. The drop is
+judged at full load, with the activity of the sustained window of the workload run (two valid samples
+per stream in every core_clk cycle). The whole workload run is mostly register configuration, and its
+average standard-cell power is about a fifth of the sustained figure.
 
 Timing targets and port budgets
 -------------------------------

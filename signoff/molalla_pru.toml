@@ -24,6 +24,10 @@ sdc = ["constraints/shift.sdc"]
 # the M9 straps, on the strap of each net nearest to x = 25, 75, 125 and 175 um from the west core edge
 # (core edge at x = 0.216 um, strap ends at y = 2.151 and 123.129 um).
 [power]
+# The drop is judged at full load, over the workload run's sustained window. Over the whole run,
+# three quarters of which is register configuration, the standard cells draw a fifth of it.
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
 sources.VDD = [
   ["M9", 27.216, 2.9], ["M9", 75.816, 2.9], ["M9", 124.416, 2.9], ["M9", 173.016, 2.9],
   ["M9", 27.216, 122.4], ["M9", 75.816, 122.4], ["M9", 124.416, 122.4], ["M9", 173.016, 122.4],

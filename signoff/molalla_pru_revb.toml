@@ -50,6 +50,10 @@ max = 2.0
 # Feed points of the chip's bumps, as in revision A: one VDD and one VSS for every 50 um along the
 # north and south ends of the M9 straps.
 [power]
+# The drop is judged at full load, over the workload run's sustained window. Over the whole run,
+# three quarters of which is register configuration, the standard cells draw a fifth of it.
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
 sources.VDD = [
   ["M9", 27.216, 2.9], ["M9", 75.816, 2.9], ["M9", 124.416, 2.9], ["M9", 173.016, 2.9],
   ["M9", 27.216, 122.4], ["M9", 75.816, 122.4], ["M9", 124.416, 122.4], ["M9", 173.016, 122.4],
