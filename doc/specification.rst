@@ -710,10 +710,13 @@ Standard cells take their supply from M1 and M2 rails along the rows. The main s
 in every 5.4 um. Lower layers carry only the via stacks, 0.544 um M7 straps every 10.8 um and the short
 M5 straps that the macros' M4 supply pins need.
 
-The chip feeds the block at points on its M9 straps, like bumps. There is one VDD and one VSS feed point
-for every 50 um along the north edge and along the south edge, at the ends of the M9 straps, at x = 25,
-75, 125 um and so on from the west core edge. Signoff is given these points as the supply sources, because
-feeding every M9 strap along its whole length would hide the drop along the straps.
+The chip feeds the block through bumps over the ends of its M9 straps. There is one VDD and one VSS bump
+for every 50 um along the north edge and along the south edge, centred on the strap of its net nearest
+to x = 25, 75, 125 um and so on from the west core edge. A bump is about 12 um across, so it feeds the
+three straps of its net under it over the last 12 um of their length. Signoff is given these straps
+at 0, 6 and 12 um from their ends as the supply sources. Feeding every M9 strap along its whole length
+would hide the drop along the straps, and a single point on one strap would put a bump's whole current
+into one node.
 
 Static IR drop is at most 2% of the supply on each rail, with 2 mW for each delay-line macro and 0.5 mW
 for each other SRAM, 10.5 mW for the nine. The block is one level, so the whole 2% is its own. The drop is

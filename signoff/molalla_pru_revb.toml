@@ -47,20 +47,51 @@ figure = "changed_cells_pct"
 value = "100.0 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 2.0
 
-# Feed points of the chip's bumps, as in revision A: one VDD and one VSS for every 50 um along the
-# north and south ends of the M9 straps.
+# the chip's bumps, as in revision A
 [power]
 # The drop is judged at full load, over the workload run's sustained window. Over the whole run,
 # three quarters of which is register configuration, the standard cells draw a fifth of it.
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 sources.VDD = [
-  ["M9", 27.216, 2.9], ["M9", 75.816, 2.9], ["M9", 124.416, 2.9], ["M9", 173.016, 2.9],
-  ["M9", 27.216, 122.4], ["M9", 75.816, 122.4], ["M9", 124.416, 122.4], ["M9", 173.016, 122.4],
+  ["M9", 21.816, 2.9], ["M9", 21.816, 8.9], ["M9", 21.816, 14.9], ["M9", 27.216, 2.9],
+  ["M9", 27.216, 8.9], ["M9", 27.216, 14.9], ["M9", 32.616, 2.9], ["M9", 32.616, 8.9],
+  ["M9", 32.616, 14.9], ["M9", 70.416, 2.9], ["M9", 70.416, 8.9], ["M9", 70.416, 14.9],
+  ["M9", 75.816, 2.9], ["M9", 75.816, 8.9], ["M9", 75.816, 14.9], ["M9", 81.216, 2.9],
+  ["M9", 81.216, 8.9], ["M9", 81.216, 14.9], ["M9", 119.016, 2.9], ["M9", 119.016, 8.9],
+  ["M9", 119.016, 14.9], ["M9", 124.416, 2.9], ["M9", 124.416, 8.9], ["M9", 124.416, 14.9],
+  ["M9", 129.816, 2.9], ["M9", 129.816, 8.9], ["M9", 129.816, 14.9], ["M9", 167.616, 2.9],
+  ["M9", 167.616, 8.9], ["M9", 167.616, 14.9], ["M9", 173.016, 2.9], ["M9", 173.016, 8.9],
+  ["M9", 173.016, 14.9], ["M9", 178.416, 2.9], ["M9", 178.416, 8.9], ["M9", 178.416, 14.9],
+  ["M9", 21.816, 122.4], ["M9", 21.816, 116.4], ["M9", 21.816, 110.4], ["M9", 27.216, 122.4],
+  ["M9", 27.216, 116.4], ["M9", 27.216, 110.4], ["M9", 32.616, 122.4], ["M9", 32.616, 116.4],
+  ["M9", 32.616, 110.4], ["M9", 70.416, 122.4], ["M9", 70.416, 116.4], ["M9", 70.416, 110.4],
+  ["M9", 75.816, 122.4], ["M9", 75.816, 116.4], ["M9", 75.816, 110.4], ["M9", 81.216, 122.4],
+  ["M9", 81.216, 116.4], ["M9", 81.216, 110.4], ["M9", 119.016, 122.4], ["M9", 119.016, 116.4],
+  ["M9", 119.016, 110.4], ["M9", 124.416, 122.4], ["M9", 124.416, 116.4], ["M9", 124.416, 110.4],
+  ["M9", 129.816, 122.4], ["M9", 129.816, 116.4], ["M9", 129.816, 110.4], ["M9", 167.616, 122.4],
+  ["M9", 167.616, 116.4], ["M9", 167.616, 110.4], ["M9", 173.016, 122.4], ["M9", 173.016, 116.4],
+  ["M9", 173.016, 110.4], ["M9", 178.416, 122.4], ["M9", 178.416, 116.4], ["M9", 178.416, 110.4],
 ]
 sources.VSS = [
-  ["M9", 24.516, 2.9], ["M9", 73.116, 2.9], ["M9", 127.116, 2.9], ["M9", 175.716, 2.9],
-  ["M9", 24.516, 122.4], ["M9", 73.116, 122.4], ["M9", 127.116, 122.4], ["M9", 175.716, 122.4],
+  ["M9", 19.116, 2.9], ["M9", 19.116, 8.9], ["M9", 19.116, 14.9], ["M9", 24.516, 2.9],
+  ["M9", 24.516, 8.9], ["M9", 24.516, 14.9], ["M9", 29.916, 2.9], ["M9", 29.916, 8.9],
+  ["M9", 29.916, 14.9], ["M9", 67.716, 2.9], ["M9", 67.716, 8.9], ["M9", 67.716, 14.9],
+  ["M9", 73.116, 2.9], ["M9", 73.116, 8.9], ["M9", 73.116, 14.9], ["M9", 78.516, 2.9],
+  ["M9", 78.516, 8.9], ["M9", 78.516, 14.9], ["M9", 121.716, 2.9], ["M9", 121.716, 8.9],
+  ["M9", 121.716, 14.9], ["M9", 127.116, 2.9], ["M9", 127.116, 8.9], ["M9", 127.116, 14.9],
+  ["M9", 132.516, 2.9], ["M9", 132.516, 8.9], ["M9", 132.516, 14.9], ["M9", 170.316, 2.9],
+  ["M9", 170.316, 8.9], ["M9", 170.316, 14.9], ["M9", 175.716, 2.9], ["M9", 175.716, 8.9],
+  ["M9", 175.716, 14.9], ["M9", 181.116, 2.9], ["M9", 181.116, 8.9], ["M9", 181.116, 14.9],
+  ["M9", 19.116, 122.4], ["M9", 19.116, 116.4], ["M9", 19.116, 110.4], ["M9", 24.516, 122.4],
+  ["M9", 24.516, 116.4], ["M9", 24.516, 110.4], ["M9", 29.916, 122.4], ["M9", 29.916, 116.4],
+  ["M9", 29.916, 110.4], ["M9", 67.716, 122.4], ["M9", 67.716, 116.4], ["M9", 67.716, 110.4],
+  ["M9", 73.116, 122.4], ["M9", 73.116, 116.4], ["M9", 73.116, 110.4], ["M9", 78.516, 122.4],
+  ["M9", 78.516, 116.4], ["M9", 78.516, 110.4], ["M9", 121.716, 122.4], ["M9", 121.716, 116.4],
+  ["M9", 121.716, 110.4], ["M9", 127.116, 122.4], ["M9", 127.116, 116.4], ["M9", 127.116, 110.4],
+  ["M9", 132.516, 122.4], ["M9", 132.516, 116.4], ["M9", 132.516, 110.4], ["M9", 170.316, 122.4],
+  ["M9", 170.316, 116.4], ["M9", 170.316, 110.4], ["M9", 175.716, 122.4], ["M9", 175.716, 116.4],
+  ["M9", 175.716, 110.4], ["M9", 181.116, 122.4], ["M9", 181.116, 116.4], ["M9", 181.116, 110.4],
 ]
 
 [[macro]]
