@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, by working co
 Rows R1 to R9 are the faults of the first review and S1 to S5 those of a second. Rows C1 to C3 record the
 architecture changes made since, each reviewed against the case that it answers. Rows V1 to V4 are the
 faults found by a review of those architecture changes. Rows P1 to P6 are the findings of the review of
-the first full pass (run r1). Bench runs are named as in the specification (Verification).
+the first full pass (run r1). Rows G1 to G5 are the faults found by the review of the power analysis
+change, which judges static IR drop at the sustained window and feeds the grid through bumps. Bench runs
+are named as in the specification (Verification).
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +232,56 @@ the first full pass (run r1). Bench runs are named as in the specification (Veri
      - The closing run is recorded with ``signoff run --record``, and every figure names its run and
        commit.
      - README and runs/signoff.csv
+   * - G1
+     - The bump sources read 1.45% on VDD and 1.27% on VSS only on a trial grid with M7 straps every
+       5.4 um. The flow's grid has them every 10.8 um. On run r1's database with the flow's grid laid on
+       it, at the sustained window (79.4 mW), the same sources give 2.01% on VDD (14.1 mV at
+       clkbuf_3_1__f_g_stream1.gated_clk, 26.946, 14.31 um) and 2.71% on VSS (19.0 mV at hold11702,
+       39.933, 108.54 um), so sign-off's IR check fails on the grid that make builds.
+     - high
+     - The grid script places the M7 straps every 5.4 um, and the Power grid section and the integration
+       note follow. M7 also carries signals, so the routed run must show that routing and DRC stay clean
+       with the denser straps. The comment in the sign-off configuration quotes the figure of the flow's
+       own grid.
+     - sign-off IR, routing and DRC checks of the closing run
+   * - G2
+     - At x = 25 um the VDD bump is centred on the strap at 27.216 um and the VSS bump on the strap at
+       24.516 um, 2.7 um apart. At 12 um across the two overlap over 9.3 um, and their sources cover the
+       same 10 um of the edge (VDD from x = 20.816 to 33.616 um, VSS from 18.116 to 30.916 um). The same
+       holds at all eight places, and no chip can place two bumps there.
+     - high
+     - The bumps of the two nets alternate every 25 um, still one of each for every 50 um on each edge.
+       VDD bumps are centred on the straps at x = 11.016, 64.016, 113.616 and 162.216 um, and VSS bumps
+       on those at 35.316, 89.316, 137.916 and 186.516 um, at least 24.3 um apart. With M7 every 5.4 um
+       this reads 1.59% on VDD and 1.31% on VSS at the sustained window of r1's database, and 2.15% and
+       2.57% on the flow's grid.
+     - sign-off IR check of the closing run
+   * - G3
+     - Sign-off turns each source into a 2 um square, so the nine sources of a bump cover 12.8 um across
+       the straps and 13.75 um from the strap end. The rows at y = 2.9, 8.9 and 14.9 um lie 0.75, 6.75
+       and 12.75 um from the end at 2.151 um. The four corner sources are centred about 8 um from the
+       bump's centre, outside a round bump of 12 um.
+     - low
+     - Each bump feeds its middle strap in all three rows and its two side straps in the middle row
+       only, five sources. With the bumps of G2 and M7 every 5.4 um this reads 1.72% on VDD and 1.43% on
+       VSS.
+     - sign-off IR check of the closing run
+   * - G4
+     - Sign-off adds power.macro_mw to each memory's Liberty power rather than using it in its place. In
+       r1's sustained window each delay-line macro draws 5.53 mW from Liberty and 2 mW from the
+       assumption, and each other memory 1.23 mW and 0.5 mW, 38.8 mW for the nine. The Power grid section
+       states 10.5 mW.
+     - low
+     - None to the check. The limits are locked, and the sum is pessimistic by 28.3 mW of the 79.4 mW.
+       The Power grid section states the memory current that sign-off uses and that it rests on the
+       memories' typical Liberty models, so the drop is an estimate.
+     - sign-off power check (macro_power_mw)
+   * - G5
+     - The integration note still gives the chip one feed point per bump (VDD at x = 27.216 um and so on,
+       y = 2.9 and 122.4 um) and says that sign-off averages over the whole run and does not see the drop
+       at full load. Its power table labels power_mw and ir_drop_pct as whole-run figures, and the
+       README and the pending list give the whole-run 1.33% as the IR figure.
+     - medium
+     - The integration note gives the chip the bump sites and size of G2, and every IR figure in the
+       documents names its window and grid.
+     - integration note and README, filled from the closing run

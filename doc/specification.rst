@@ -707,22 +707,24 @@ Power grid
 
 Standard cells take their supply from M1 and M2 rails along the rows. The main straps are on M8
 (east-west) and M9 (north-south), 2 um wide, the widest that the deck allows, with a VDD and a VSS strap
-in every 5.4 um. Lower layers carry only the via stacks, 0.544 um M7 straps every 10.8 um and the short
-M5 straps that the macros' M4 supply pins need.
+in every 5.4 um. Lower layers carry only the via stacks, 0.544 um M7 straps under every M9 strap (a VDD and a
+VSS strap in every 5.4 um) and the short M5 straps that the macros' M4 supply pins need.
 
 The chip feeds the block through bumps over the ends of its M9 straps. There is one VDD and one VSS bump
-for every 50 um along the north edge and along the south edge, centred on the strap of its net nearest
-to x = 25, 75, 125 um and so on from the west core edge. A bump is about 12 um across, so it feeds the
-three straps of its net under it over the last 12 um of their length. Signoff is given these straps
-at 0, 6 and 12 um from their ends as the supply sources. Feeding every M9 strap along its whole length
-would hide the drop along the straps, and a single point on one strap would put a bump's whole current
-into one node.
+in every 50 um along the north edge and along the south edge, and the two nets alternate every 25 um,
+with VDD bumps on the VDD straps at x = 11.0, 65.0, 113.6 and 162.2 um and VSS bumps on the VSS straps at
+x = 35.3, 89.3, 137.9 and 186.5 um. A bump is about 12 um across. It feeds the strap under its centre at
+1, 6 and 11 um from the strap's end and the straps of its net on either side at 6 um, and these points
+are signoff's supply sources. Feeding every M9 strap along its whole length would hide the drop along the
+straps, and a single point on one strap would put a bump's whole current into one node.
 
 Static IR drop is at most 2% of the supply on each rail, with 2 mW for each delay-line macro and 0.5 mW
 for each other SRAM, 10.5 mW for the nine. The block is one level, so the whole 2% is its own. The drop is
 judged at full load, with the activity of the sustained window of the workload run (two valid samples
 per stream in every core_clk cycle). The whole workload run is mostly register configuration, and its
-average standard-cell power is about a fifth of the sustained figure.
+average standard-cell power is about a fifth of the sustained figure. Signoff adds the stated memory
+power to each memory's own Liberty power, so the memories count about 39 mW at full load against the
+10.5 mW stated, and the drop is an estimate on the safe side.
 
 Timing targets and port budgets
 -------------------------------

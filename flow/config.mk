@@ -83,4 +83,7 @@ export DETAILED_ROUTE_END_ITERATION = 30
 ifeq ($(FLOW_VARIANT),closure)
 export POST_DENSITY_FILL_TCL = $(PROJECT_DIR)/flow/eco_closure.tcl
 export CLOSURE_ROUTE_END_ITERATION = $(DETAILED_ROUTE_END_ITERATION)
+# repair only what the extraction shows, since each repair here costs a whole detailed route
+export SLEW_MARGIN = 0
+export CAP_MARGIN = 0
 endif

@@ -9,7 +9,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+# M7 straps under every M9 strap: at 10.8 um the stacks down to the rails limited the drop at full load
+# to 3.9% (VDD) and 4.5% (VSS) with single-point feeds, against 3.1% at 5.4 um (run r1's database)
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 # M8 and M9 at the deck's widest 2 um, a pair every 5.4 um: with the chip's bumps at the strap ends,
 # 1.6 um straps every 10.8 um dropped 2.8% (run r1)
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2.7

@@ -20,56 +20,37 @@ vars = { SAMPLE_BUDGET_REVISION = "A" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The chip's bumps: one VDD and one VSS for every 50 um along the north and south ends of the M9 straps,
-# centred on the strap of each net nearest to x = 25, 75, 125 and 175 um from the west core edge (core
-# edge at x = 0.216 um, strap ends at y = 2.151 and 123.129 um). A bump of about 12 um feeds the three
-# straps of its net under it, each at 0, 6 and 12 um from the strap's end. As a single point on one
-# strap, every bump put its whole current into one node, and the drop next to that node outweighed the
-# grid's (run r1's database with M7 straps every 5.4 um, at full load: 3.07% against 1.45%).
+# The chip's bumps, one VDD and one VSS in every 50 um along the north and south ends of the M9
+# straps, the two nets alternating every 25 um: VDD on its straps at x = 11.0, 65.0, 113.6 and
+# 162.2 um, VSS at 35.3, 89.3, 137.9 and 186.5 um (strap ends at y = 2.151 and 123.129 um). A bump of
+# about 12 um feeds the middle strap at 1, 6 and 11 um from its end and the strap of its net on
+# either side at 6 um. As a single point on one strap, every bump put its whole current into one
+# node, and the drop next to that node outweighed the grid's (run r1's database with M7 straps every
+# 5.4 um, at full load: 3.07% against 1.72% for bumps of this layout).
 [power]
 # The drop is judged at full load, over the workload run's sustained window. Over the whole run,
 # three quarters of which is register configuration, the standard cells draw a fifth of it.
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 sources.VDD = [
-  ["M9", 21.816, 2.9], ["M9", 21.816, 8.9], ["M9", 21.816, 14.9], ["M9", 27.216, 2.9],
-  ["M9", 27.216, 8.9], ["M9", 27.216, 14.9], ["M9", 32.616, 2.9], ["M9", 32.616, 8.9],
-  ["M9", 32.616, 14.9], ["M9", 70.416, 2.9], ["M9", 70.416, 8.9], ["M9", 70.416, 14.9],
-  ["M9", 75.816, 2.9], ["M9", 75.816, 8.9], ["M9", 75.816, 14.9], ["M9", 81.216, 2.9],
-  ["M9", 81.216, 8.9], ["M9", 81.216, 14.9], ["M9", 119.016, 2.9], ["M9", 119.016, 8.9],
-  ["M9", 119.016, 14.9], ["M9", 124.416, 2.9], ["M9", 124.416, 8.9], ["M9", 124.416, 14.9],
-  ["M9", 129.816, 2.9], ["M9", 129.816, 8.9], ["M9", 129.816, 14.9], ["M9", 167.616, 2.9],
-  ["M9", 167.616, 8.9], ["M9", 167.616, 14.9], ["M9", 173.016, 2.9], ["M9", 173.016, 8.9],
-  ["M9", 173.016, 14.9], ["M9", 178.416, 2.9], ["M9", 178.416, 8.9], ["M9", 178.416, 14.9],
-  ["M9", 21.816, 122.4], ["M9", 21.816, 116.4], ["M9", 21.816, 110.4], ["M9", 27.216, 122.4],
-  ["M9", 27.216, 116.4], ["M9", 27.216, 110.4], ["M9", 32.616, 122.4], ["M9", 32.616, 116.4],
-  ["M9", 32.616, 110.4], ["M9", 70.416, 122.4], ["M9", 70.416, 116.4], ["M9", 70.416, 110.4],
-  ["M9", 75.816, 122.4], ["M9", 75.816, 116.4], ["M9", 75.816, 110.4], ["M9", 81.216, 122.4],
-  ["M9", 81.216, 116.4], ["M9", 81.216, 110.4], ["M9", 119.016, 122.4], ["M9", 119.016, 116.4],
-  ["M9", 119.016, 110.4], ["M9", 124.416, 122.4], ["M9", 124.416, 116.4], ["M9", 124.416, 110.4],
-  ["M9", 129.816, 122.4], ["M9", 129.816, 116.4], ["M9", 129.816, 110.4], ["M9", 167.616, 122.4],
-  ["M9", 167.616, 116.4], ["M9", 167.616, 110.4], ["M9", 173.016, 122.4], ["M9", 173.016, 116.4],
-  ["M9", 173.016, 110.4], ["M9", 178.416, 122.4], ["M9", 178.416, 116.4], ["M9", 178.416, 110.4],
+  ["M9", 11.016, 3.151], ["M9", 11.016, 8.151], ["M9", 11.016, 13.151], ["M9", 5.616, 8.151], ["M9", 16.416, 8.151],
+  ["M9", 65.016, 3.151], ["M9", 65.016, 8.151], ["M9", 65.016, 13.151], ["M9", 59.616, 8.151], ["M9", 70.416, 8.151],
+  ["M9", 113.616, 3.151], ["M9", 113.616, 8.151], ["M9", 113.616, 13.151], ["M9", 108.216, 8.151], ["M9", 119.016, 8.151],
+  ["M9", 162.216, 3.151], ["M9", 162.216, 8.151], ["M9", 162.216, 13.151], ["M9", 156.816, 8.151], ["M9", 167.616, 8.151],
+  ["M9", 11.016, 122.129], ["M9", 11.016, 117.129], ["M9", 11.016, 112.129], ["M9", 5.616, 117.129], ["M9", 16.416, 117.129],
+  ["M9", 65.016, 122.129], ["M9", 65.016, 117.129], ["M9", 65.016, 112.129], ["M9", 59.616, 117.129], ["M9", 70.416, 117.129],
+  ["M9", 113.616, 122.129], ["M9", 113.616, 117.129], ["M9", 113.616, 112.129], ["M9", 108.216, 117.129], ["M9", 119.016, 117.129],
+  ["M9", 162.216, 122.129], ["M9", 162.216, 117.129], ["M9", 162.216, 112.129], ["M9", 156.816, 117.129], ["M9", 167.616, 117.129],
 ]
 sources.VSS = [
-  ["M9", 19.116, 2.9], ["M9", 19.116, 8.9], ["M9", 19.116, 14.9], ["M9", 24.516, 2.9],
-  ["M9", 24.516, 8.9], ["M9", 24.516, 14.9], ["M9", 29.916, 2.9], ["M9", 29.916, 8.9],
-  ["M9", 29.916, 14.9], ["M9", 67.716, 2.9], ["M9", 67.716, 8.9], ["M9", 67.716, 14.9],
-  ["M9", 73.116, 2.9], ["M9", 73.116, 8.9], ["M9", 73.116, 14.9], ["M9", 78.516, 2.9],
-  ["M9", 78.516, 8.9], ["M9", 78.516, 14.9], ["M9", 121.716, 2.9], ["M9", 121.716, 8.9],
-  ["M9", 121.716, 14.9], ["M9", 127.116, 2.9], ["M9", 127.116, 8.9], ["M9", 127.116, 14.9],
-  ["M9", 132.516, 2.9], ["M9", 132.516, 8.9], ["M9", 132.516, 14.9], ["M9", 170.316, 2.9],
-  ["M9", 170.316, 8.9], ["M9", 170.316, 14.9], ["M9", 175.716, 2.9], ["M9", 175.716, 8.9],
-  ["M9", 175.716, 14.9], ["M9", 181.116, 2.9], ["M9", 181.116, 8.9], ["M9", 181.116, 14.9],
-  ["M9", 19.116, 122.4], ["M9", 19.116, 116.4], ["M9", 19.116, 110.4], ["M9", 24.516, 122.4],
-  ["M9", 24.516, 116.4], ["M9", 24.516, 110.4], ["M9", 29.916, 122.4], ["M9", 29.916, 116.4],
-  ["M9", 29.916, 110.4], ["M9", 67.716, 122.4], ["M9", 67.716, 116.4], ["M9", 67.716, 110.4],
-  ["M9", 73.116, 122.4], ["M9", 73.116, 116.4], ["M9", 73.116, 110.4], ["M9", 78.516, 122.4],
-  ["M9", 78.516, 116.4], ["M9", 78.516, 110.4], ["M9", 121.716, 122.4], ["M9", 121.716, 116.4],
-  ["M9", 121.716, 110.4], ["M9", 127.116, 122.4], ["M9", 127.116, 116.4], ["M9", 127.116, 110.4],
-  ["M9", 132.516, 122.4], ["M9", 132.516, 116.4], ["M9", 132.516, 110.4], ["M9", 170.316, 122.4],
-  ["M9", 170.316, 116.4], ["M9", 170.316, 110.4], ["M9", 175.716, 122.4], ["M9", 175.716, 116.4],
-  ["M9", 175.716, 110.4], ["M9", 181.116, 122.4], ["M9", 181.116, 116.4], ["M9", 181.116, 110.4],
+  ["M9", 35.316, 3.151], ["M9", 35.316, 8.151], ["M9", 35.316, 13.151], ["M9", 29.916, 8.151], ["M9", 40.716, 8.151],
+  ["M9", 89.316, 3.151], ["M9", 89.316, 8.151], ["M9", 89.316, 13.151], ["M9", 83.916, 8.151], ["M9", 94.716, 8.151],
+  ["M9", 137.916, 3.151], ["M9", 137.916, 8.151], ["M9", 137.916, 13.151], ["M9", 132.516, 8.151], ["M9", 143.316, 8.151],
+  ["M9", 186.516, 3.151], ["M9", 186.516, 8.151], ["M9", 186.516, 13.151], ["M9", 181.116, 8.151], ["M9", 191.916, 8.151],
+  ["M9", 35.316, 122.129], ["M9", 35.316, 117.129], ["M9", 35.316, 112.129], ["M9", 29.916, 117.129], ["M9", 40.716, 117.129],
+  ["M9", 89.316, 122.129], ["M9", 89.316, 117.129], ["M9", 89.316, 112.129], ["M9", 83.916, 117.129], ["M9", 94.716, 117.129],
+  ["M9", 137.916, 122.129], ["M9", 137.916, 117.129], ["M9", 137.916, 112.129], ["M9", 132.516, 117.129], ["M9", 143.316, 117.129],
+  ["M9", 186.516, 122.129], ["M9", 186.516, 117.129], ["M9", 186.516, 112.129], ["M9", 181.116, 117.129], ["M9", 191.916, 117.129],
 ]
 
 [[macro]]

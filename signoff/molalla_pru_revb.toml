@@ -54,44 +54,24 @@ max = 2.0
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 sources.VDD = [
-  ["M9", 21.816, 2.9], ["M9", 21.816, 8.9], ["M9", 21.816, 14.9], ["M9", 27.216, 2.9],
-  ["M9", 27.216, 8.9], ["M9", 27.216, 14.9], ["M9", 32.616, 2.9], ["M9", 32.616, 8.9],
-  ["M9", 32.616, 14.9], ["M9", 70.416, 2.9], ["M9", 70.416, 8.9], ["M9", 70.416, 14.9],
-  ["M9", 75.816, 2.9], ["M9", 75.816, 8.9], ["M9", 75.816, 14.9], ["M9", 81.216, 2.9],
-  ["M9", 81.216, 8.9], ["M9", 81.216, 14.9], ["M9", 119.016, 2.9], ["M9", 119.016, 8.9],
-  ["M9", 119.016, 14.9], ["M9", 124.416, 2.9], ["M9", 124.416, 8.9], ["M9", 124.416, 14.9],
-  ["M9", 129.816, 2.9], ["M9", 129.816, 8.9], ["M9", 129.816, 14.9], ["M9", 167.616, 2.9],
-  ["M9", 167.616, 8.9], ["M9", 167.616, 14.9], ["M9", 173.016, 2.9], ["M9", 173.016, 8.9],
-  ["M9", 173.016, 14.9], ["M9", 178.416, 2.9], ["M9", 178.416, 8.9], ["M9", 178.416, 14.9],
-  ["M9", 21.816, 122.4], ["M9", 21.816, 116.4], ["M9", 21.816, 110.4], ["M9", 27.216, 122.4],
-  ["M9", 27.216, 116.4], ["M9", 27.216, 110.4], ["M9", 32.616, 122.4], ["M9", 32.616, 116.4],
-  ["M9", 32.616, 110.4], ["M9", 70.416, 122.4], ["M9", 70.416, 116.4], ["M9", 70.416, 110.4],
-  ["M9", 75.816, 122.4], ["M9", 75.816, 116.4], ["M9", 75.816, 110.4], ["M9", 81.216, 122.4],
-  ["M9", 81.216, 116.4], ["M9", 81.216, 110.4], ["M9", 119.016, 122.4], ["M9", 119.016, 116.4],
-  ["M9", 119.016, 110.4], ["M9", 124.416, 122.4], ["M9", 124.416, 116.4], ["M9", 124.416, 110.4],
-  ["M9", 129.816, 122.4], ["M9", 129.816, 116.4], ["M9", 129.816, 110.4], ["M9", 167.616, 122.4],
-  ["M9", 167.616, 116.4], ["M9", 167.616, 110.4], ["M9", 173.016, 122.4], ["M9", 173.016, 116.4],
-  ["M9", 173.016, 110.4], ["M9", 178.416, 122.4], ["M9", 178.416, 116.4], ["M9", 178.416, 110.4],
+  ["M9", 11.016, 3.151], ["M9", 11.016, 8.151], ["M9", 11.016, 13.151], ["M9", 5.616, 8.151], ["M9", 16.416, 8.151],
+  ["M9", 65.016, 3.151], ["M9", 65.016, 8.151], ["M9", 65.016, 13.151], ["M9", 59.616, 8.151], ["M9", 70.416, 8.151],
+  ["M9", 113.616, 3.151], ["M9", 113.616, 8.151], ["M9", 113.616, 13.151], ["M9", 108.216, 8.151], ["M9", 119.016, 8.151],
+  ["M9", 162.216, 3.151], ["M9", 162.216, 8.151], ["M9", 162.216, 13.151], ["M9", 156.816, 8.151], ["M9", 167.616, 8.151],
+  ["M9", 11.016, 122.129], ["M9", 11.016, 117.129], ["M9", 11.016, 112.129], ["M9", 5.616, 117.129], ["M9", 16.416, 117.129],
+  ["M9", 65.016, 122.129], ["M9", 65.016, 117.129], ["M9", 65.016, 112.129], ["M9", 59.616, 117.129], ["M9", 70.416, 117.129],
+  ["M9", 113.616, 122.129], ["M9", 113.616, 117.129], ["M9", 113.616, 112.129], ["M9", 108.216, 117.129], ["M9", 119.016, 117.129],
+  ["M9", 162.216, 122.129], ["M9", 162.216, 117.129], ["M9", 162.216, 112.129], ["M9", 156.816, 117.129], ["M9", 167.616, 117.129],
 ]
 sources.VSS = [
-  ["M9", 19.116, 2.9], ["M9", 19.116, 8.9], ["M9", 19.116, 14.9], ["M9", 24.516, 2.9],
-  ["M9", 24.516, 8.9], ["M9", 24.516, 14.9], ["M9", 29.916, 2.9], ["M9", 29.916, 8.9],
-  ["M9", 29.916, 14.9], ["M9", 67.716, 2.9], ["M9", 67.716, 8.9], ["M9", 67.716, 14.9],
-  ["M9", 73.116, 2.9], ["M9", 73.116, 8.9], ["M9", 73.116, 14.9], ["M9", 78.516, 2.9],
-  ["M9", 78.516, 8.9], ["M9", 78.516, 14.9], ["M9", 121.716, 2.9], ["M9", 121.716, 8.9],
-  ["M9", 121.716, 14.9], ["M9", 127.116, 2.9], ["M9", 127.116, 8.9], ["M9", 127.116, 14.9],
-  ["M9", 132.516, 2.9], ["M9", 132.516, 8.9], ["M9", 132.516, 14.9], ["M9", 170.316, 2.9],
-  ["M9", 170.316, 8.9], ["M9", 170.316, 14.9], ["M9", 175.716, 2.9], ["M9", 175.716, 8.9],
-  ["M9", 175.716, 14.9], ["M9", 181.116, 2.9], ["M9", 181.116, 8.9], ["M9", 181.116, 14.9],
-  ["M9", 19.116, 122.4], ["M9", 19.116, 116.4], ["M9", 19.116, 110.4], ["M9", 24.516, 122.4],
-  ["M9", 24.516, 116.4], ["M9", 24.516, 110.4], ["M9", 29.916, 122.4], ["M9", 29.916, 116.4],
-  ["M9", 29.916, 110.4], ["M9", 67.716, 122.4], ["M9", 67.716, 116.4], ["M9", 67.716, 110.4],
-  ["M9", 73.116, 122.4], ["M9", 73.116, 116.4], ["M9", 73.116, 110.4], ["M9", 78.516, 122.4],
-  ["M9", 78.516, 116.4], ["M9", 78.516, 110.4], ["M9", 121.716, 122.4], ["M9", 121.716, 116.4],
-  ["M9", 121.716, 110.4], ["M9", 127.116, 122.4], ["M9", 127.116, 116.4], ["M9", 127.116, 110.4],
-  ["M9", 132.516, 122.4], ["M9", 132.516, 116.4], ["M9", 132.516, 110.4], ["M9", 170.316, 122.4],
-  ["M9", 170.316, 116.4], ["M9", 170.316, 110.4], ["M9", 175.716, 122.4], ["M9", 175.716, 116.4],
-  ["M9", 175.716, 110.4], ["M9", 181.116, 122.4], ["M9", 181.116, 116.4], ["M9", 181.116, 110.4],
+  ["M9", 35.316, 3.151], ["M9", 35.316, 8.151], ["M9", 35.316, 13.151], ["M9", 29.916, 8.151], ["M9", 40.716, 8.151],
+  ["M9", 89.316, 3.151], ["M9", 89.316, 8.151], ["M9", 89.316, 13.151], ["M9", 83.916, 8.151], ["M9", 94.716, 8.151],
+  ["M9", 137.916, 3.151], ["M9", 137.916, 8.151], ["M9", 137.916, 13.151], ["M9", 132.516, 8.151], ["M9", 143.316, 8.151],
+  ["M9", 186.516, 3.151], ["M9", 186.516, 8.151], ["M9", 186.516, 13.151], ["M9", 181.116, 8.151], ["M9", 191.916, 8.151],
+  ["M9", 35.316, 122.129], ["M9", 35.316, 117.129], ["M9", 35.316, 112.129], ["M9", 29.916, 117.129], ["M9", 40.716, 117.129],
+  ["M9", 89.316, 122.129], ["M9", 89.316, 117.129], ["M9", 89.316, 112.129], ["M9", 83.916, 117.129], ["M9", 94.716, 117.129],
+  ["M9", 137.916, 122.129], ["M9", 137.916, 117.129], ["M9", 137.916, 112.129], ["M9", 132.516, 117.129], ["M9", 143.316, 117.129],
+  ["M9", 186.516, 122.129], ["M9", 186.516, 117.129], ["M9", 186.516, 112.129], ["M9", 181.116, 117.129], ["M9", 191.916, 117.129],
 ]
 
 [[macro]]
