@@ -1,9 +1,11 @@
-# The flow holds scan_out at 0 through test_mode, and buffer_ports buffers no constant port, so
-# each scan port that meets logic gets its buffer here, beside its pin.
+# The flow holds scan_out at 0 and test_mode at 0, and buffer_ports buffers no constant port, so
+# each scan port that meets logic gets its buffer here, beside its pin. test_mode reaches twenty
+# gates across the core, and its net reached 396 ps of slew at SS from the port (run r2), so its
+# buffer is strong and stays open to repair.
 set block [ord::get_db_block]
 set buffered 0
 set buffers {}
-foreach port [get_ports {scan_in[*] scan_out[*]}] {
+foreach port [get_ports {scan_in[*] scan_out[*] test_mode}] {
   set name [get_full_name $port]
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
@@ -20,9 +22,12 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
   set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
   set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   set label [string map {[ _ ] {}} $name]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -location [list $x $y] \
+  set cell [expr { $name eq "test_mode" ? "BUFx16f_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R" }]
+  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [list $x $y] \
     -buffer_name port_buffer_$label
-  lappend buffers {*}[lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
+  if { $name ne "test_mode" } {
+    lappend buffers {*}[lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
+  }
   incr buffered
 }
 puts "scan port buffers: $buffered"
