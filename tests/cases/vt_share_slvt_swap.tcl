@@ -2,7 +2,8 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set database [ord::get_db]
 
-# every CORE cell that has an SLVT twin of the same footprint is a candidate, in instance order
+# every CORE cell that has an SLVT twin of the same footprint and may be resized is a candidate, in
+# instance order
 set cells 0
 set fast 0
 set candidates {}
@@ -15,6 +16,9 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[string match *_ASAP7_75t_SL $name]} {
     incr fast
+    continue
+  }
+  if {[$inst isDoNotTouch]} {
     continue
   }
   set twin [$database findMaster [regsub {_ASAP7_75t_[A-Z]+$} $name _ASAP7_75t_SL]]
