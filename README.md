@@ -10,53 +10,61 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed database of run r1: stream 0's memories along the north edge and stream 1's
+The picture is the routed database of run r2, with the cells coloured by unit: stream 0's memories along the north edge and stream 1's
 along the south edge, the interpolators beside them, the precoder in the east, the loop engine in the
 centre band and the report receiver's registers in the north-west corner.
 
 ## Status
 
-This is revision A after its first full pass. It is not signed off. The figures below come from run r1,
-the flow of commit dff5d41 from synthesis to GDS, and from the whole sign-off run on it in both modes at
-SS, TT and FF (recorded in `runs/signoff.csv`). The verdict was SIGNOFF FAIL: 23 checks passed, and ir,
-drc, clocks, electrical and slack failed. Every miss stands in `signoff/pending` with its figure and
-cause; a partial run on r1 with that list read electrical, slack and clocks as OPEN (ir and drc were
-not run again). The fixes for all of them are in the flow since commit 4a1a920, but the run that carries them
-(a3) stopped in detailed routing when the router ran out of memory with 23 markers left, so none of the
-fixes has been judged on a routed database yet. Revision B has not been started.
+Revision A is not signed off. The figures below come from run r2, the flow of commit ffc4ac9 from
+synthesis to GDS, and from the whole sign-off run on its database in both modes at SS, TT and FF. The
+verdict was SIGNOFF FAIL with 23 checks passing: timing, clock trees, DRC, LVS, routing, equivalence,
+crossings, the benches, coverage and mutants passed, and two items failed, both listed in
+`signoff/pending` with their figures.
 
-The RTL is frozen at commit 6e5ceeb, the last change under `rtl/`. The first sign-off run called for no
-RTL change: every miss was in the flow. Later RTL changes need a reason from a report, a review or a
-failing test, named in the commit. The outline below is the one to add to the locked limits.
+- Static IR drop at full load (VDD 2.74%, VSS 2.14%). Since r2 the drop is judged over the workload
+  run's sustained window, 78.9 mW, and not over the whole run, which is mostly register configuration
+  (run record g1). The flow now has M7 straps every 5.4 um and the chip's bumps alternate between the
+  nets; laid on r1's database that read 1.72% and 1.43%.
+- Slew on test_mode (396 ps at SS against 320 ps), whose port drove twenty gates unbuffered. The port
+  now gets a strong buffer that repair may extend.
+
+Both fixes are in the flow since commits 233b3e5 and a4c4c60 and wait for the routed run that carries
+them. Revision B is written (`make revb`, `signoff/molalla_pru_revb.toml`) and was tried through
+global route on run r1's database; it has not been routed or signed off.
+
+The RTL is frozen at commit 6e5ceeb, the last change under `rtl/`. Later RTL changes need a reason from
+a report, a review or a failing test, named in the commit. The outline is one of the locked limits.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, SS, func | 1.0 ns, 30 ps uncertainty, 5% derates | -18.0 ps, 9 endpoints (interpolator 0) | r1 |
-| setup, TT and FF, func | | +257 ps, +372 ps | r1 |
-| hold, func | 8 ps uncertainty | SS +18.2 ps, TT +12.0 ps, FF +1.3 ps | r1 |
-| hold, shift | 8 ps uncertainty | SS -65.2 ps, TT -55.0 ps, FF -48.9 ps, scan_in to the first flop | r1 |
-| port registers | within 50 ps of the mean arrival | 44 ps | r1 |
-| clock-pin slew, TT | at most 60 ps | 100.2 ps, 18 of 6,213 pins | r1 |
-| clock trees, SS | core_clk insertion 400 ps, skew 120 ps | 334.7 ps, 71.3 ps | r1, own script |
-| samples per cycle | 2.0 | 2.0 | r1, bench |
-| sample latency at zero delay | at most 13 cycles, equal for both streams | 11.5 cycles, equal | r1, bench |
-| report to taps in use | at most 14 cycles | 9 (taps) and 11 (matrix) | r1, bench |
-| cells | estimate 48,000, ceiling 96,000 | 72,765 synthesized (9,027 um2), 75,494 placed (9,876 um2) | r1 |
-| outline | 1.6:1, 54% | core 193.536 x 120.960 um, die 193.968 x 125.280 um, 53.95% at the floorplan | r1, own script |
-| SLVT share | at most 25% | 0.11% | r1, own script |
-| static IR drop | 2% per rail | VDD 2.58%, VSS 2.81% (1.33% with the new grid laid on r1's database) | r1 |
-| idle power | at most 15% of full load | 3.3% (1.341 of 40.486 mW standard-cell power) | r1, own script |
-| DRC | no marker beyond a stock block's | 2 rules in the memories' via stacks | r1 |
-| LVS, routing, equivalence, gate-level bench, crossings | sign-off | pass | r1 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | r1 |
-| coverage | 90% lines and branches | 100% lines, 99.1% branches | r1 |
-| scan shift, four-state simulation | own scripts | pass, 16 chains | r1 |
+| core_clk setup, func | 1.0 ns, 30 ps uncertainty, 5% derates | SS +13.6 ps, TT +276 ps, FF +399 ps | r2 |
+| hold, func | 8 ps uncertainty | SS +16.8 ps, TT +11.2 ps, FF +4.2 ps | r2 |
+| hold, shift | 8 ps uncertainty | SS +16.8 ps, TT +11.2 ps, FF +4.2 ps | r2 |
+| sample port registers | within 50 ps of the mean arrival (35 ps in the design review) | 21.3 ps at SS | r2, own script |
+| clock-pin slew, TT | at most 60 ps | pass | r2 |
+| clock trees, SS | core_clk insertion 400 ps, skew 120 ps | 301.5 ps, 52.5 ps | r2, own script |
+| samples per cycle | 2.0 | 2.0 | r2, bench |
+| sample latency at zero delay | at most 13 cycles, equal for both streams | 11.5 cycles, equal | r2, bench |
+| report to taps in use | at most 14 cycles | 9 (taps) and 11 (matrix) | r2, bench |
+| cells | estimate 48,000 | 72,765 synthesized, 75,741 placed, 9,805 um2 after routing | r2 |
+| outline | 1.6:1, 54%, die at most 24,301 um2 | die 193.968 x 125.280 um (24,300 um2) | r2, own script |
+| SLVT share | at most 25% | 0.2% | r2, own script |
+| static IR drop, full load | 2% per rail | VDD 2.74%, VSS 2.14% | r2 |
+| slew, capacitance | Liberty limits | 4 pins of test_mode over 320 ps | r2 |
+| idle power | at most 15% of full load | 3.2% (1.293 of 39.972 mW of standard cells, TT) | r2, own script |
+| DRC | no marker beyond a stock block's | none | r2 |
+| LVS, routing, equivalence, gate-level bench, crossings | sign-off | pass | r2 |
+| mutants | 26 of 30, 14 of 20 in control | pass, 2 survivors | r2 |
+| coverage | 90% lines and branches | pass | r2 |
+| scan shift, four-state simulation | own scripts | pass, 16 chains | r2 |
 
 Open, with the run that shows each:
 
-- Every sign-off miss of r1, listed in `signoff/pending`, waits for a routed run of the current flow.
-- Detailed routing of the current flow: run a3 left 23 M3 markers against the VSS via stacks under the
-  M7 straps, and its stubborn-tiles pass grew past the machine's memory (a3).
+- The two sign-off misses of r2 above, in `signoff/pending`.
+- Revision B: not routed, not signed off; its hand-off views and idle figure wait for it.
+- The closure ECO stage (`flow/eco_closure.tcl`) repairs the routed database and then routes it again
+  whole, because a detailed route in a session of its own reroutes every net; on r2 it was stopped.
 - The cell count is 52% above the estimate. No synthesis setting that met 1 GHz came near it, and
   TAPS = 3 is the nearest of the four (runs s1, s2, p5).
 - Two mutants survive: a test_mode stuck-at on a scan_out gate whose other input is tied low until the
@@ -65,7 +73,10 @@ Open, with the run that shows each:
 - The four-state simulation keeps bits of the loop engine's fill count unknown through the core reset,
   because the synthesized clear reads its own output (`(QN | a) & !QN`); no output depends on it, and
   the two-state gate-level runs of sign-off are not affected.
-- The hand-off views (`make views`) have not been written from a signed-off database.
+- Sign-off counts each memory's Liberty power on top of the power that the specification states for
+  it, so the drop at full load is an estimate on the safe side.
+- The hand-off views (`make views`, `make handoff`) have not been written from a signed-off database,
+  and `make signoff` has not been run from a clean checkout in one piece.
 
 ## Layout of the repository
 
