@@ -50,8 +50,9 @@ are named as in the specification (Verification).
      - high
      - The FIFO is written from the pins at the accepting edge, and the Gray write pointer's path into
        the synchronizer is bounded at 0.5 ns. The taps are in use at edge 10 and the matrix at 12.
-     - bench run report_latency, and the timing report of the pointer paths in the first routed flow
-       run (planned)
+     - bench run report_latency, and the pointer paths of run r2 at SS with its extraction: the write
+       pointer reaches its first synchronizer flop with 323 ps to spare against 0.5 ns, the read
+       pointer with 330 ps
    * - R5
      - A 64-bit coefficient word is written as two 32-bit writes into a memory with one write enable and
        no mask. The second write destroys the first half.
@@ -124,8 +125,8 @@ are named as in the specification (Verification).
      - high
      - Every reset is synchronized for assertion and release in each domain that uses it, and no
        flip-flop has an asynchronous reset. The minimum reset lengths include the synchronizer cycles.
-     - bench runs resets_alone and resets_together, and the clock-domain crossing check of signoff
-       (planned)
+     - bench runs resets_alone and resets_together, and sign-off's crossings check, which passed on run
+       r2 (8 of 8 items)
    * - C1
      - A report arrives during MUTE with both stream gates closed. Its coefficient fetch, tap load and
        matrix load need clocks that the stream gates stopped (case S2).
@@ -217,13 +218,14 @@ are named as in the specification (Verification).
      - The precoder's cross-product stage starts at x1 scan flops whose outputs reach the multipliers
        through two levels of buffers.
      - low
-     - Worked only if the stage is among the worst paths after routing. It is not: see the run record of
-       the closing run for the worst paths by mode and corner.
-     - run record of the closing run
+     - Worked only if the stage is among the worst paths after routing. On run r2 the cross products had
+       19 endpoints within 60 ps of failing at SS, the worst at +19.3 ps, behind the interpolator's
+       +13.6 ps, so the stage was left as it is.
+     - run record r2
    * - P5
      - Rows R4 and S5 waited for a routed run.
      - low
-     - R4 and S5 now name the closing run's figures.
+     - R4 and S5 now name run r2's figures.
      - rows R4 and S5
    * - P6
      - Every figure of the README and of the record of sign-off figures came from r1, a flow that has
