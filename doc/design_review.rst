@@ -203,7 +203,11 @@ are named as in the specification (Verification).
      - medium
      - The clock tree hook moves each gate to the centroid of the registers that it clocks and legalises
        it before the tree is built. The own clock tree report gives the insertion delay of each gated
-       subtree and of the ungated registers at SS.
+       subtree and of the ungated registers at SS. On run r2 the registers' arrivals ran from 249.0 to
+       274.9 ps behind the stream 0 gate, 254.1 to 278.3 behind stream 1's, 262.5 to 291.7 behind the
+       engine's, 258.5 to 301.5 behind the precoder's, 264.4 to 271.2 behind the register port's and
+       272.9 to 290.7 ps for the ungated registers. The core_clk insertion fell from 334.7 to 301.5 ps
+       and the skew from 71.3 to 52.5 ps against r1.
      - run r2, clock tree stage log and make clock_tree
    * - P3
      - The sample port registers were read as 44 ps from the mean arrival in r1, against sign-off's
@@ -212,7 +216,8 @@ are named as in the specification (Verification).
      - The 44 ps figure is shift mode's, at the chain ends on scan_out, where the bar is 500 ps. In func
        the sample port registers of r1 were at most 27.2 ps from the mean (sign-off, port_skew/func/SS).
        The own clock tree report now holds the sample port registers to 35 ps of the mean at every
-       corner, and its bad copy (an input register moved onto the root net) fails on it.
+       corner, and its bad copy (an input register moved onto the root net) fails on it. On run r2 they
+       were at most 21.3 ps from the mean at SS.
      - make clock_tree and clock_tree_bad
    * - P4
      - The precoder's cross-product stage starts at x1 scan flops whose outputs reach the multipliers
