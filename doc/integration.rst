@@ -118,12 +118,13 @@ register and scan pins keep their half of the edge but may be ordered differentl
 Revision B
 ~~~~~~~~~~
 
-Revision B moves the 67 report pins and nothing else. They run along the north edge from its west end,
+Revision B moves the 68 report pins and nothing else. They run along the north edge from its west end,
 on M5, on every fourth M5 track from the first track east of the core's west edge, in revision A's order
 taken from the north-west corner: ``rpt_valid``, ``rpt_ready``, ``rpt_data[0]`` to ``[31]``,
 ``rpt_clk``, ``rpt_rst_n``, ``rpt_data[32]`` to ``[63]``, west to east. Their shape is that of the
-south edge's fixed M5 pins. Cells that hold a field name in the form ``revB.name`` are filled from the
-final database of the revision B ECO.
+south edge's fixed M5 pins. The coordinates below were read from the ECO's pin step on run r2's
+database. The step places the pins by track from the die's edge, so they hold for every run of this
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +138,8 @@ final database of the revision B ECO.
    * - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``, ``rpt_clk``, ``rpt_rst_n``
      - north
      - M5
-     - x = ``revB.rpt_first_x`` to ``revB.rpt_last_x``, y = 125.232
-     - west to east as above, ``rpt_clk`` at x = ``revB.rpt_clk_x``
+     - x = 0.252 to 13.116, y = 125.232, every 0.192 um
+     - west to east as above, ``rpt_clk`` at x = 6.780
    * - all other pins
      - as revision A
      - as revision A
