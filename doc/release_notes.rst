@@ -163,7 +163,7 @@ Figures
      - none
      - ``revB.changed_clock_cells``
    * - Pins moved
-     - the 67 report pins only
+     - the 68 report pins only
      - ``revB.moved_pins``
    * - ``mod_*`` input paths, func, SS
      - 500 ps budget
