@@ -18,11 +18,12 @@ p5     TAPS 3, no full-adder map   detailed placement     0          0          
 r1     p5's sources, clock tree    GDS and sign-off       -18        -0.081      -65   0         2    9,876
 a3     r1's fixes                  detailed routing       \-         \-          \-    0         23   \-
 r2     a3's, two-cut stacks        GDS and sign-off       +13.6      0           +4.2  0         0    9,805
+r3     r2's, M7 every 5.4 um       GDS and sign-off       +6.5       0           -0.2  0         0    9,848
 =====  ==========================  =====================  =========  ==========  ====  ========  ===  ==========
 
 The records: ``s1_first_synthesis.rst``, ``s2_synthesis_settings.rst``, ``p2_full_adder_map.rst``,
-``p5_placement.rst``, ``r1_first_signoff.rst``, ``a3_route_memory.rst``, ``r2_routed.rst`` and
-``g1_full_load_drop.rst``, the last one a study of the supply grid at full load on r1's database. From r1 on, the timing columns are sign-off's, with
+``p5_placement.rst``, ``r1_first_signoff.rst``, ``a3_route_memory.rst``, ``r2_routed.rst``,
+``r3_closing.rst`` and ``g1_full_load_drop.rst``, the last one a study of the supply grid at full load on r1's database. From r1 on, the timing columns are sign-off's, with
 propagated clocks and extracted parasitics: setup at SS in func, hold as the worst of every mode and
 corner (r1's is the shift mode's), and DRC is the sign-off deck's count of markers beyond those of
 stock blocks. Run a3 stopped in detailed routing, and its DRC figure is the router's last count. Run p1 was made on the first netlist to try the floorplan, pin and scan scripts;
