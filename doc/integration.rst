@@ -318,15 +318,17 @@ Power grid and supply
 
 ``VDD`` and ``VSS`` are the only supplies, at 0.63 V at SS and 0.70 V at TT. Standard cells take their
 supply from M1 and M2 rails. The main straps are on M8 (east-west) and M9 (north-south), 2 um wide, with
-a VDD and a VSS strap in every 5.4 um. M7 straps of 0.544 um every 10.8 um under the M9 straps and short
-M5 straps over the memories join the rails and the memories' M4 supply pins to the mesh. The block pins
-are the M9 straps along their whole length, from y = 2.151 to 123.129 um.
+a VDD and a VSS strap in every 5.4 um. M7 straps of 0.544 um under every M9 strap and short M5 straps
+over the memories join the rails and the memories' M4 supply pins to the mesh. The block pins are the M9
+straps along their whole length, from y = 2.151 to 123.129 um. VDD strap centres lie at
+x = 5.616 + 5.4k um and VSS strap centres at x = 2.916 + 5.4k um.
 
-Run r1 was built with the earlier grid of 1.6 um straps every 10.8 um, 18 M9 pins of each net. The
-closing run of revision A carries the grid above, and revision B keeps that run's grid.
-
-The chip feeds the block at points on the ends of its M9 straps, like bumps, one of each net for every
-50 um along the north and the south edge. Sign-off places its supply sources there.
+The chip feeds the block through bumps over the ends of the M9 straps, one VDD and one VSS bump in every
+50 um along the north and the south edge, the two nets alternating every 25 um. A bump is about 12 um
+across and feeds the strap under its centre at 1, 6 and 11 um from the strap's end, and the straps of
+its net on either side at 6 um. Sign-off places its supply sources at these points. Run r1 was built
+with an earlier grid (1.6 um straps every 10.8 um) and run r2 with M7 straps every 10.8 um; run r3 and
+revision B carry the grid above.
 
 .. list-table::
    :header-rows: 1
@@ -334,20 +336,21 @@ The chip feeds the block at points on the ends of its M9 straps, like bumps, one
 
    * - Net
      - Layer
-     - x (um)
-     - y (um)
+     - Bump centre x (um)
+     - Bump rows y (um)
    * - ``VDD``
      - M9
-     - 27.216, 75.816, 124.416, 173.016
-     - 2.9 (south end) and 122.4 (north end)
+     - 11.016, 65.016, 113.616, 162.216
+     - 3.151, 8.151, 13.151 (south) and 122.129, 117.129, 112.129 (north)
    * - ``VSS``
      - M9
-     - 24.516, 73.116, 127.116, 175.716
-     - 2.9 (south end) and 122.4 (north end)
+     - 35.316, 89.316, 137.916, 186.516
+     - 3.151, 8.151, 13.151 (south) and 122.129, 117.129, 112.129 (north)
 
-Static IR drop inside the block is at most 2% of the supply on each rail, from these points, with 2 mW
-for each delay-line macro and 0.5 mW for each other memory. The chip's own drop up to the feed points
-adds to it and must be budgeted at the top level.
+Static IR drop inside the block is at most 2% of the supply on each rail, from these bumps, at full load
+(the workload's sustained window), with 2 mW for each delay-line macro and 0.5 mW for each other memory
+on top of the memories' own Liberty power. The chip's own drop up to the bumps adds to it and must be
+budgeted at the top level.
 
 Power
 -----
@@ -358,9 +361,9 @@ final netlist without cell delays. Every pin, clock pins included, takes its act
 simulation, so clock gating counts and glitch power does not. The memories have a typical Liberty view
 only, so every figure that includes them is an estimate.
 
-Run r1 predates the current grid, and its figures are given for orientation. Cells that hold a field
-name in the form ``revA.name`` or ``revB.name`` are filled from the closing run of that revision, which
-is the run that gives revision A its sign-off verdict and the sign-off run of the revision B ECO.
+Run r1 predates the current grid and the full-load window of sign-off, and its figures are given for
+orientation. Revision A's figures come from run r3. Revision B has not been routed, so it has no
+figures yet.
 
 .. list-table::
    :header-rows: 1
@@ -368,36 +371,36 @@ is the run that gives revision A its sign-off verdict and the sign-off run of th
 
    * - Figure
      - Run r1
-     - Revision A
+     - Revision A (r3)
      - Revision B
    * - Standard-cell power, sustained window (mW)
      - 40.486
-     - ``revA.sustained_cell_mw``
-     - ``revB.sustained_cell_mw``
+     - 40.257
+     - not measured
    * - Standard-cell power, idle window (mW)
      - 1.341
-     - ``revA.idle_cell_mw``
-     - ``revB.idle_cell_mw``
+     - 1.341
+     - not measured
    * - Idle ratio, at most 15%
      - 3.3%
-     - ``revA.idle_ratio_pct``
-     - ``revB.idle_ratio_pct``
+     - 3.3%
+     - not measured
    * - Sign-off total, whole run (mW)
      - 25.85
-     - ``revA.power_mw``
-     - ``revB.power_mw``
+     - not measured
+     - not measured
+   * - Sign-off total, sustained window (mW)
+     - 79.38
+     - 79.14
+     - not measured
    * - of which memories, estimate (mW)
-     - 17.56
-     - ``revA.macro_power_mw``
-     - ``revB.macro_power_mw``
-   * - Static IR drop, ``VDD`` and ``VSS``, whole run, at most 2%
-     - 2.58%, 2.81%
-     - ``revA.ir_drop_pct``
-     - ``revB.ir_drop_pct``
+     - 38.80
+     - 38.80
+     - not measured
    * - Static IR drop, ``VDD`` and ``VSS``, sustained window, at most 2%
      - 7.14%, 8.15%
-     - ``revA.sustained_ir_drop_pct``
-     - ``revB.sustained_ir_drop_pct``
+     - 1.79%, 1.55%
+     - not measured
 
 Workload windows
 ~~~~~~~~~~~~~~~~
@@ -559,47 +562,44 @@ check, run with its window set to the sustained window (``from_ns = "busy_start_
 Static IR drop
 ~~~~~~~~~~~~~~
 
-Sign-off computes the static drop at the power of its workload window, which is the whole-run average
-unless a window is set. The sustained window is the block's normal state in service and draws 3.07
-times that average. The drop was measured at both windows, with the feed points of the grid in
-question.
+Sign-off computes the static drop at the power of its workload window, and its window is the
+sustained one, the block's normal state in service, which draws 3.07 times the whole-run average. The
+drop was measured at both windows on run r1's database, and at full load on the routed run r3 (run
+records g1 and r3).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Grid, database (run r1)
+   * - Grid and feed, database
      - Window, ``power_mw``
      - ``VDD``
      - ``VSS``
-   * - Earlier grid, routed r1
+   * - Earlier grid, point feeds, routed r1
      - whole run, 25.85
      - 2.58%
      - 2.81%
-   * - Earlier grid, routed r1
+   * - Earlier grid, point feeds, routed r1
      - sustained, 79.38
      - 7.14%
      - 8.15%
-   * - Current grid laid on r1
-     - whole run, 25.86
-     - 1.33%
-     - 1.31%
-   * - Current grid laid on r1
+   * - M7 every 10.8 um, point feeds, laid on r1
      - sustained, 79.38
      - 3.67%
      - 4.17%
+   * - Current grid, bumps, laid on r1
+     - sustained, 79.38
+     - 1.72%
+     - 1.43%
+   * - Current grid, bumps, routed r3
+     - sustained, 79.14
+     - 1.79%
+     - 1.55%
 
-The current grid meets the specification's 2% at the whole-run average but not at full load, where
-the drop is 3.67% on ``VDD`` and 4.17% on ``VSS``. The worst ``VDD`` node is a clock buffer of the
-stream 1 gated clock at (26.946, 14.31) um, west of the stream 1 delay-line macros, and the worst
-``VSS`` node is at (39.933, 108.54) um, between the two delay-line macros of stream 0. Almost half of
-the sustained figure is memory power, with Liberty's 28.30 mW counted on top of the 10.5 mW of the IR
-assumption, so the figure is an estimate and higher than the assumption alone would give. If the drop
-scaled with the total current, the 40.58 mW of standard cells with the IR assumption alone for the
-memories (51.1 mW) would still give about 2.7% on ``VSS``. This linear estimate is not a run.
-
-The drop at the sustained window is therefore a known limit of revision A. Sign-off does not see it
-while its power window is the whole run.
+The worst nodes of r3 are the clock buffers of the stream 1 delay-line memories, at (40.23, 33.75) um
+for ``VDD`` and (49.032, 34.02) um for ``VSS``. Almost half of the sustained figure is memory power,
+with Liberty's 28.30 mW counted on top of the 10.5 mW of the IR assumption, so the drop is an estimate
+and higher than the assumption alone would give.
 
 Hand-off views
 --------------
@@ -679,48 +679,29 @@ it unless it says otherwise.
    * - Item
      - State
      - Shown by
-   * - Static IR drop
-     - VDD 2.58% and VSS 2.81% on the earlier grid. The current grid read 1.33% laid on r1's database,
-       not yet routed.
-     - run r1
-   * - DRC in the memories' via stacks
-     - M6.W.2 and V7.M7.EN.1, one marker each. The stacks now have six rows of cuts, not yet routed.
-     - run r1
-   * - Setup, func, SS
-     - -18.0 ps on nine interpolator endpoints. Repair now keeps 15 ps of margin, not yet routed.
-     - run r1
-   * - Hold, shift
-     - -65.2 ps at SS from ``scan_in`` to the first flip-flop of a chain. The flow now repairs these
-       paths, not yet routed.
-     - run r1
-   * - Clock-pin slew, TT
-     - 100.2 ps on 18 registers beside the memories' clock pins, against 60 ps. Each memory now has
-       its own clock buffer, not yet routed.
-     - run r1
-   * - Slew on ``scan_en``
-     - 422 ps against 320 ps. Repair now keeps 30% slew margin, not yet routed.
-     - run r1
-   * - Scan port buffers
-     - 32 scan ports had no buffer. A hook after global placement now buffers them, not yet routed.
-     - run r1
-   * - Detailed routing of the current flow
-     - Run a3 stopped with 23 M3 markers against the VSS via stacks and ran out of memory. The stacks
-       now have two columns of cuts, and detailed routing has an end to its passes.
-     - run a3
+   * - Hold at FF
+     - -0.17 ps on two scan inputs of interpolator 1, in func and shift. The closure stage repairs them
+       with two hold buffers and routes the database again.
+     - run r3
+   * - Sample input registers
+     - Up to 36.8 ps from core_clk's mean arrival at SS, within sign-off's 50 ps but over the design
+       review's 35 ps, which keeps room for revision B's reroutes.
+     - run r3, own check
    * - Revision B
-     - The ECO, its sign-off configuration and its database are not complete. The report pin
-       coordinates and every revision B figure come from its final database.
-     - no run yet
+     - The ECO and its sign-off configuration are written and were run through the pin move, repair and
+       global route on run r2's database, where no cell changed. It has not been routed or signed off,
+       so it has no views and no figures.
+     - run r2, ECO steps
    * - Hand-off views
-     - Written so far from run r1's database only, to prove that they can be written again. The
-       committed manifest is written from the closing run of each revision.
-     - ``make handoff_check`` on r1
+     - Revision A's views are written from run r3's database and listed in the manifest. That database
+       is not signed off.
+     - ``make handoff`` on r3
    * - Memory models
      - Typical Liberty only, with a 10% derate. Timing and power figures that include the memories are
        estimates, and the GDS references the memories without defining them.
      - kit
    * - Cell count
-     - 72,765 synthesized cells, 52% above the estimate of 48,000 and below the ceiling of 96,000.
+     - 72,765 synthesized cells, 52% above the estimate of 48,000.
      - runs s1, s2, p5
    * - Timing model
      - func mode only. The scan ports are constant in it, and shift is timed from the SDC and the
@@ -729,9 +710,9 @@ it unless it says otherwise.
    * - Four-state simulation
      - Bits of the loop engine's fill count stay unknown through the core reset in the netlist, because
        the synthesized clear reads its own output. No output depends on them.
-     - run r1
+     - runs r1 to r3
    * - Surviving mutants
      - Two. A ``test_mode`` stuck-at on a ``scan_out`` gate whose other input is tied low until the
        chains are stitched, and bit 2 of a 4-bit sum compared with 8, where only bit 3 decides. Neither
        can change an output of the RTL.
-     - run r1
+     - runs r1 to r3
