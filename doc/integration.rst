@@ -689,9 +689,9 @@ it unless it says otherwise.
      - run r3, own check
    * - Revision B
      - The ECO and its sign-off configuration are written and were run through the pin move, repair and
-       global route on run r2's database, where no cell changed. It has not been routed or signed off,
-       so it has no views and no figures.
-     - run r2, ECO steps
+       global route on run r3's database, where 8 hold buffers were added. It has not been routed or
+       signed off, so it has no views and no figures.
+     - run r3, ECO steps
    * - Hand-off views
      - Revision A's views are written from run r3's database and listed in the manifest. That database
        is not signed off.

@@ -54,8 +54,10 @@ Revision B
    * - Changed pins
      - the 68 report pins only, on M5 at the north edge from x = 0.252 to 13.116 um
    * - Run so far
-     - pin move, port-path repair and global route on run r2's database: no cell added, resized or
-       moved, report input setup 356 ps and hold 12 ps at the flow's estimate
+     - pin move, port-path repair and global route on run r3's database: 8 hold buffers added on
+       sample input paths, none resized or moved, of 74,752 cells; at the flow's estimate the sample
+       inputs keep 46.2 ps of setup and 10.1 ps of hold against revision B's budgets, the report inputs
+       363.7 ps and 10.3 ps
    * - Sign-off
      - not run; the configuration is ``signoff/molalla_pru_revb.toml``
    * - Hand-off views

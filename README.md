@@ -31,8 +31,8 @@ mean arrival at SS against the design review's 35 ps (sign-off's bar is 50 ps). 
 `signoff/pending` too.
 
 Revision B is written (`make revb`, `signoff/molalla_pru_revb.toml`) and was run through its pin move,
-repair and global route on run r2's database, where no cell changed; it has not been routed or signed
-off. Release 1.0 has not been made, because neither revision is signed off.
+repair and global route on run r3's database, where it added 8 hold buffers on sample input paths and
+changed nothing else; it has not been routed or signed off. Release 1.0 has not been made, because neither revision is signed off.
 
 The RTL is frozen at commit 6e5ceeb, the last change under `rtl/`. Later RTL changes need a reason from
 a report, a review or a failing test, named in the commit. The outline is one of the locked limits.
