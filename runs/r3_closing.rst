@@ -47,9 +47,19 @@ idle power              3.2%                        3.3%, 1.341 of 40.257 mW (ow
 ======================  ==========================  ==========================
 
 The two hold misses are scan inputs of interpolator 1 fed by the precoder's cross products, whose
-shift paths are short. The flow's own extraction shows the same two endpoints at -0.17 ps, and the
-closure stage repairs them with two hold buffers; it then routes the whole database again, since a
-detailed route in a session of its own reroutes every net.
+shift paths are short. The flow's own extraction showed the same two endpoints at -0.17 ps, and the
+closure stage added two hold buffers and began to route the whole database again, since a detailed
+route in a session of its own reroutes every net. Its first pass ended with 22,225 markers, as a fresh
+route does, and the kernel stopped it two minutes into the second pass at 26 GB, while the sign-off
+run, the own checks and the hand-off views of the base database ran beside it. That run is no
+evidence either way, and the closure has to run again with nothing else beside it.
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 10% with 22225 violations.
+       elapsed time = 00:02:03, memory = 26245.13 (MB).
+   Command terminated by signal 9
 
 The own checks passed on this database, and each failed on its bad input, except the clock tree
 report's target for the sample input registers: they sit 24.3 to 36.8 ps after the mean arrival at SS,

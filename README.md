@@ -22,9 +22,10 @@ synthesis to GDS, and from the whole sign-off run on its database in both modes 
 recorded in `runs/signoff.csv`. The verdict was SIGNOFF FAIL with 25 checks passing: the drop at full
 load, slew and capacitance, clock trees, DRC, LVS, routing, equivalence, crossings, power, the benches,
 coverage and mutants passed. Two endpoints missed hold by 0.17 ps at FF, both scan inputs of
-interpolator 1, and they stand in `signoff/pending`. The closure stage of the flow repairs them on the
-routed database with two hold buffers and then routes it again whole; that run had not finished when
-these figures were written.
+interpolator 1, and they stand in `signoff/pending`. The closure stage of the flow found the same two
+endpoints on its own extraction, added two hold buffers and began to route the database again whole,
+but the kernel stopped that run for lack of memory in its second routing pass, while a sign-off run,
+the own checks and the hand-off views ran beside it. It has to run again on its own.
 
 Of the own checks, the clock tree report misses its sample input register target: 36.8 ps from the
 mean arrival at SS against the design review's 35 ps (sign-off's bar is 50 ps). It is listed in
