@@ -18,8 +18,9 @@ corner.
 ## Status
 
 Revision A is not signed off. The figures below come from run r3, the flow of commit a4c4c60 from
-synthesis to GDS, and from the whole sign-off run on its database in both modes at SS, TT and FF,
-recorded in `runs/signoff.csv`. The verdict was SIGNOFF FAIL with 25 checks passing: the drop at full
+synthesis to GDS, and from the whole sign-off run on its routed database before the closure stage
+(`-D flow=r3base`, links to that database) in both modes at SS, TT and FF, recorded in
+`runs/signoff.csv`. The verdict was SIGNOFF FAIL with 25 checks passing: the drop at full
 load, slew and capacitance, clock trees, DRC, LVS, routing, equivalence, crossings, power, the benches,
 coverage and mutants passed. Two endpoints missed hold by 0.17 ps at FF, both scan inputs of
 interpolator 1, and they stand in `signoff/pending`. The closure stage of the flow found the same two
@@ -33,7 +34,8 @@ mean arrival at SS against the design review's 35 ps (sign-off's bar is 50 ps). 
 
 Revision B is written (`make revb`, `signoff/molalla_pru_revb.toml`) and was run through its pin move,
 repair and global route on run r3's database, where it added 8 hold buffers on sample input paths and
-changed nothing else; it has not been routed or signed off. Release 1.0 has not been made, because neither revision is signed off.
+changed nothing else; it has not been routed or signed off. Release 1.0 has not been made, because
+neither revision is signed off.
 
 The RTL is frozen at commit 6e5ceeb, the last change under `rtl/`. Later RTL changes need a reason from
 a report, a review or a failing test, named in the commit. The outline is one of the locked limits.
