@@ -3,7 +3,13 @@ NUM_CORES = 7
 WORK_HOME ?= $(CURDIR)/build/flow
 TOP = molalla_pru
 RESULTS = $(WORK_HOME)/results/asap7/$(TOP)/base
-FINAL = $(WORK_HOME)/results/asap7/$(TOP)/closure
+# The final database is the flow's own (base), whose route stage repairs on the routed extraction
+# and routes again in the same run (flow/route_repair.tcl). The closure variant, which reloads the
+# routed database and routes it again whole, is a fallback only: make closure, then
+# FINAL_VARIANT=closure here and -D final=closure for sign-off.
+FINAL_VARIANT ?= base
+FINAL = $(WORK_HOME)/results/asap7/$(TOP)/$(FINAL_VARIANT)
+CLOSURE = $(WORK_HOME)/results/asap7/$(TOP)/closure
 LOGS = $(WORK_HOME)/logs/asap7/$(TOP)/base
 
 # The platform sets its own list, so this one goes on the command line. DFFHQx4 has no scan twin.
@@ -21,7 +27,7 @@ OWN_CHECKS = scan_shift xprop vt_share outline clock_tree idle_power
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan global_place place cts route final views signoff own_checks $(OWN_CHECKS) $(addsuffix _bad,$(OWN_CHECKS)) check floorplan_check model_test function early image ci clean
+.PHONY: synth floorplan global_place place cts grt route final closure views signoff own_checks $(OWN_CHECKS) $(addsuffix _bad,$(OWN_CHECKS)) check floorplan_check model_test function early image ci clean
 
 synth:
 	$(ORFS) synth
@@ -38,17 +44,25 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
+# global route alone, where a run is judged before its detailed route
+grt: cts
+	$(ORFS) grt
+
 route: cts
 	$(ORFS) route
 
 final: route
-	$(MAKE) --no-print-directory $(FINAL)/6_final.odb
+	$(ORFS) finish
 
-# The closure ECO on the routed database runs as the fill step of a flow variant of its own,
-# followed by that variant's final report and GDS.
-$(FINAL)/6_final.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco_closure.tcl
-	mkdir -p $(FINAL)
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINAL)/
+# Fallback: the closure ECO on the routed database runs as the fill step of a flow variant of its
+# own, followed by that variant's final report and GDS. Its detailed route, in a run of its own,
+# routes every net again (about 65 minutes and 27 GB here).
+closure: route
+	$(MAKE) --no-print-directory $(CLOSURE)/6_final.odb
+
+$(CLOSURE)/6_final.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco_closure.tcl
+	mkdir -p $(CLOSURE)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(CLOSURE)/
 	$(ORFS) FLOW_VARIANT=closure do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # hand-off views, one openroad session for each corner

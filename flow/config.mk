@@ -67,7 +67,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 # Margins against the extraction after routing. Run r1 routed with sign-off setup 18 ps short of
 # the flow's last estimate, and a scan_en net at 422 ps of slew where repair had read it under 320.
-export HOLD_SLACK_MARGIN = 10
+# Hold: scripts/hold_estimate.tcl and scripts/hold_margin.py set the global-route estimate at FF
+# against sign-off's routed hold slack, endpoint by endpoint, over the 200 worst routed endpoints
+# of runs r2 and r3 (func mode). The routed slack came out lower than the estimate by up to
+# 8.6 ps in r2 and 14.5 ps in r3 (99th percentile 7.2 and 11.5 ps, median 2.1 and 2.8 ps),
+# the largest drops on scan inputs. With 10 ps, r3 ended at -0.17 ps. 20 ps leaves at least
+# 5.5 ps at sign-off for the largest drop seen, and the route stage's own repair
+# (flow/route_repair.tcl) mends what is left on the routed extraction. The table is in the run
+# record of run r4 (runs/r4_closing.rst).
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 15
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
@@ -78,6 +86,13 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report_pre.tcl
 # detailed routing: an end to its passes, so that a run that does not converge stops with its markers
 # written instead of growing until the machine runs out of memory (run a3: 49 GB in pass 7)
 export DETAILED_ROUTE_END_ITERATION = 30
+
+# repair on the routed extraction inside the route stage's own run, followed by a second detailed
+# route there (flow/route_repair.tcl); own names, since the route stage erases the flow's margins
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_repair.tcl
+export ROUTE_REPAIR_RCX_RULES = $(RCX_RULES)
+export ROUTE_REPAIR_HOLD_MARGIN = 5
+export ROUTE_REPAIR_SETUP_MARGIN = 5
 
 # closure: an ECO on the routed database, run as the fill step of its own variant
 ifeq ($(FLOW_VARIANT),closure)

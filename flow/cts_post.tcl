@@ -146,6 +146,88 @@ set ::clock_tree_built 1
 log_cmd read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# Design review P3: the sample port registers within 35 ps of core_clk's mean arrival at SS. They
+# are among the registers that no clock gate drives, and the tree builder balances that ungated
+# branch against the gated subtrees with a chain of delay buffers (delaybuf_*) between the root
+# and the branch. In run r3 the chain held five, and the ungated registers arrived at 296 to
+# 312 ps against a mean of 275 ps over all registers. Each buffer of the chain, nearest the
+# branch first, is taken out while the ungated registers' mean arrival stands more than half
+# that buffer's delay above the mean over all registers; its output net's loads go to its input
+# net. The figures are the latest arrival at the slow corner on the placement estimate.
+proc core_clk_arrivals { ungated_nets } {
+  set all {}
+  set ungated {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if { [get_property [$pin instance] is_memory] } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    lappend all $arrival
+    if { [dict exists $ungated_nets [[[sta::sta_to_db_pin $pin] getNet] getName]] } {
+      lappend ungated $arrival
+    }
+  }
+  if { ![llength $all] || ![llength $ungated] } {
+    error "core_clk: no register arrivals ([llength $all] registers, [llength $ungated] ungated)"
+  }
+  return [list [expr { [tcl::mathop::+ {*}$all] / [llength $all] }] \
+    [expr { [tcl::mathop::+ {*}$ungated] / [llength $ungated] }] [llength $all] [llength $ungated]]
+}
+
+set core_root [[$block findBTerm core_clk] getNet]
+set ungated_nets {}
+set leaf ""
+foreach net [clock_tree_nets $core_root] {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [clock_register [$iterm getInst]] } {
+      dict set ungated_nets [$net getName] 1
+      set leaf $net
+    }
+  }
+}
+if { $leaf eq "" } {
+  error "P3: core_clk drives no register outside the clock gates"
+}
+# the delay chain: delaybuf_* cells on the way up from an ungated register's leaf to the root
+set chain {}
+set net $leaf
+while { $net ne $core_root } {
+  set driver [[$net getFirstOutput] getInst]
+  if { [string match delaybuf_* [$driver getName]] } {
+    lappend chain $driver
+  }
+  set net [[$driver findITerm A] getNet]
+}
+lassign [core_clk_arrivals $ungated_nets] mean ungated_mean registers ungated_count
+puts [format "P3: %d registers, %d ungated; mean arrival %.1f ps, ungated %.1f ps, %d delay buffers on the ungated branch" \
+  $registers $ungated_count $mean $ungated_mean [llength $chain]]
+foreach buffer $chain {
+  set in_pin [get_pins [$buffer getName]/A]
+  set out_pin [get_pins [$buffer getName]/Y]
+  set delay [expr { [get_property $out_pin arrival_max_rise] - [get_property $in_pin arrival_max_rise] }]
+  if { $ungated_mean - $mean <= $delay / 2 } {
+    break
+  }
+  set in_net [[$buffer findITerm A] getNet]
+  set out_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if { [$iterm getInst] ne $buffer } {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  set name [$buffer getName]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out_net
+  estimate_parasitics -placement
+  lassign [core_clk_arrivals $ungated_nets] mean ungated_mean
+  puts [format "P3: took out %s (%.1f ps); mean arrival %.1f ps, ungated %.1f ps" $name \
+    $delay $mean $ungated_mean]
+}
+# the budgets count from the new mean
+log_cmd read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
 # SLVT is barred until here; the repair may spend it, up to a quarter of the cells
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 

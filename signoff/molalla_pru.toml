@@ -5,11 +5,13 @@ patience = 4
 # the flow's work folder; another run's is judged with -D flow=NAME
 [vars]
 flow = "flow"
+# the final database's flow variant: base, or closure where the fallback stage made it
+final = "base"
 
 [files]
 synth = "build/$flow/results/asap7/molalla_pru/base/1_2_yosys.v"
-odb = "build/$flow/results/asap7/molalla_pru/closure/6_final.odb"
-gds = "build/$flow/results/asap7/molalla_pru/closure/6_final.gds"
+odb = "build/$flow/results/asap7/molalla_pru/$final/6_final.odb"
+gds = "build/$flow/results/asap7/molalla_pru/$final/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -6,10 +6,12 @@ patience = 4
 [vars]
 flow = "flow"
 variant = "revb"
+# revision A's final database's flow variant: base, or closure where the fallback stage made it
+final = "base"
 
 # Revision A's final netlist is the reference for equivalence, since the ECO changes no function.
 [files]
-synth = "build/$flow/results/asap7/molalla_pru/closure/6_final.v"
+synth = "build/$flow/results/asap7/molalla_pru/$final/6_final.v"
 odb = "build/$flow/results/asap7/molalla_pru/$variant/6_final.odb"
 gds = "build/$flow/results/asap7/molalla_pru/$variant/6_final.gds"
 
@@ -36,7 +38,7 @@ output_ns = [0.0, 0.480]
 # The ECO starts from revision A's routed database. Only the report bus moves, to the west end of
 # the north edge.
 [frozen]
-start = "build/$flow/results/asap7/molalla_pru/closure/6_final.odb"
+start = "build/$flow/results/asap7/molalla_pru/$final/6_final.odb"
 keep = ["ports", "clock_tree", "logic", "outline", "pins", "pin_order"]
 except = ["rpt_*"]
 reason = "the report bus (rpt_clk, rpt_rst_n, rpt_valid, rpt_data, rpt_ready) moves from the west edge to the west end of the north edge in revision B, because the return-path demodulator moves"

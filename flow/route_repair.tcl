@@ -1,0 +1,162 @@
+# Post-route repair in the detailed route stage's own openroad run (POST_DETAIL_ROUTE_TCL).
+#
+# The database is routed here and the router still holds it, so a second detailed_route in this
+# run works from that state, as the flow's antenna repair does. A detailed route in a run of its
+# own on a routed database routes every net again (run r3's closure stage: 65 minutes, 27 GB).
+# The steps: extraction of the routed database with the kit's rules, read once for each corner;
+# hold repair, then setup repair, with the clock network held; legalisation with every unchanged
+# cell locked; the wires of each net with a new, resized or moved pin taken out; incremental
+# global route; the second detailed route. Its time, the process's peak memory, the nets it was
+# given and its markers are written to the log between "route repair:" lines.
+#
+# Margins against sign-off's extraction, which gives the cuts their own resistance: own names,
+# since the route stage erases the flow's margin variables.
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
+set setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
+
+proc route_repair_extract { spef } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(ROUTE_REPAIR_RCX_RULES)
+  write_spef $spef
+  file delete $::env(DESIGN_NAME).totCap
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc route_repair_report { label } {
+  foreach corner $::env(CORNERS) {
+    foreach delay {min max} {
+      set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
+      set slack [expr { [llength $paths] ? [get_property [lindex $paths 0] slack] : "none" }]
+      puts "route repair: $label: $corner $delay worst slack $slack"
+    }
+  }
+  report_tns
+  report_worst_slack -min
+  report_worst_slack -max
+}
+
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+route_repair_extract $results/route_repair_in.spef
+route_repair_report "after the first detailed route"
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# the clock network stays as built: its nets and its buffers are not touched
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" } {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if { [$iterm isOutputSignal] && ([string match BUF* $master] || [string match INV* $master]) } {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
+  }
+}
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells SDFH*]
+
+set started [clock seconds]
+global_route -start_incremental
+log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
+
+# only new and resized cells move in legalisation
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+       [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+set touched {}
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    lappend touched $inst
+    incr added
+  } elseif { [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    lappend touched $inst
+    incr changed
+  }
+}
+puts "route repair: $added instances added, $changed resized or moved"
+
+set cells 0
+set fast_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] ne "CORE" } {
+    continue
+  }
+  incr cells
+  if { [string match *_ASAP7_75t_SL [$master getName]] } {
+    incr fast_cells
+  }
+}
+puts [format "route repair: SLVT share %d of %d cells, %.1f%%" $fast_cells $cells \
+  [expr { 100.0 * $fast_cells / $cells }]]
+if { $fast_cells > 0.25 * $cells } {
+  error "SLVT share is over 25%"
+}
+
+if { [llength $touched] == 0 } {
+  global_route -end_incremental
+  puts "route repair: nothing changed, no second detailed route"
+} else {
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route repair: [dict size $nets] nets with a new, resized or moved pin lose their wires"
+  global_route -end_incremental
+  set route_start [clock seconds]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  if { [check_antennas] } {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  }
+  puts "route repair: second detailed route took [expr { [clock seconds] - $route_start }] s"
+}
+set status [open /proc/self/status]
+foreach line [split [read $status] \n] {
+  if { [string match VmHWM* $line] } {
+    puts "route repair: peak memory of the route stage's run so far: [lrange $line 1 2]"
+  }
+}
+close $status
+puts "route repair: took [expr { [clock seconds] - $started }] s from the repair to the end of routing"
+
+route_repair_extract $results/route_repair_out.spef
+route_repair_report "after the route repair"
