@@ -633,16 +633,19 @@ in the repository, and the manifest is.
    * - ``molalla_pru_slow.lib.gz``, ``_typical``, ``_fast``
      - timing model of each corner, func mode, port drivers left out
      - statements of every group sorted
-   * - ``molalla_pru_slow.spef.gz``, ``_typical``, ``_fast``
-     - parasitics of each corner
+   * - ``molalla_pru.spef.gz``
+     - parasitics, one file for the three corners (see below)
      - bytes, ``*DATE`` line left out
    * - ``molalla_pru_func_slow.sdc.gz`` and the other five of func and shift at each corner
      - constraints of that mode as sign-off reads them at that corner
      - commands sorted
 
 Times in the SDC and the Liberty files are in ps and capacitances in fF, as in the kit's Liberty. ASAP7
-has one set of extraction rules, so the three SPEF files hold the same parasitics. They are extracted
-with the kit's via resistances, as sign-off extracts them. Each corner has its own SDC because the
+has one set of extraction rules, which hold a single RC corner, so the parasitics are the same at every
+corner. The hand-off therefore carries one SPEF for the three corners; revision A's first hand-off of run
+r3 carried three per-corner files that were identical once their ``*DATE`` lines were removed, which
+only looked like corners. The SPEF is extracted with the kit's via resistances, as sign-off extracts
+it. A chip team that needs RC corners must extract them with rules of its own. Each corner has its own SDC because the
 register nearest the mean clock arrival, which carries the port budgets, is chosen at that corner.
 
 The manifest holds, for each file, its path, size and sha256, the comparison that its check uses with

@@ -29,7 +29,7 @@ proc route_repair_extract { spef } {
 proc route_repair_report { label } {
   foreach corner $::env(CORNERS) {
     foreach delay {min max} {
-      set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
+      set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
       set slack [expr { [llength $paths] ? [get_property [lindex $paths 0] slack] : "none" }]
       puts "route repair: $label: $corner $delay worst slack $slack"
     }

@@ -18,7 +18,7 @@ foreach macro {fakeregfile_128x64 fakeram7_128x64 fakeram_256x64 fakeram7_256x32
 }
 
 read_db $results/6_final.odb
-read_spef $views/molalla_pru_$corner.spef
+read_spef $views/molalla_pru.spef
 
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode

@@ -40,7 +40,8 @@ if { $corner eq "slow" } {
 
 # The technology LEF gives the cuts no resistance, so they take the kit's figures (kohm in
 # setRC.tcl, ohm in the database) as sign-off's extraction does. ASAP7 has one set of extraction
-# rules, so every corner's SPEF holds the same parasitics.
+# rules (one RC corner), so one SPEF serves the three corners: the slow corner's session writes it
+# and the others read it, rather than three files that would differ only in their dates.
 set tech [ord::get_db_tech]
 set rc_file [open $platform/setRC.tcl]
 foreach line [split [read $rc_file] \n] {
@@ -49,10 +50,14 @@ foreach line [split [read $rc_file] \n] {
   }
 }
 close $rc_file
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/molalla_pru_$corner.spef
-read_spef $views/molalla_pru_$corner.spef
+if { $corner eq "slow" } {
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/molalla_pru.spef
+} elseif { ![file readable $views/molalla_pru.spef] } {
+  error "the slow corner's session writes molalla_pru.spef first"
+}
+read_spef $views/molalla_pru.spef
 
 # The model's arcs leave the port drivers out, since the chip's own drivers are timed at the top.
 if { ![info exists ::env(SAMPLE_BUDGET_REVISION)] } {
