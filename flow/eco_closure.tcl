@@ -6,10 +6,13 @@ set threads $::env(NUM_CORES)
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/closure_in.spef
-file delete $::env(DESIGN_NAME).totCap
+# in a child process on a copy, since extract_parasitics rewrites the wires that it reads and drops
+# the router's patches (flow/route_repair_extract.tcl)
+write_db $results/closure_in.odb
+exec env RR_ODB=$results/closure_in.odb RR_RULES=$::env(RCX_RULES) RR_SPEF=$results/closure_in.spef \
+  openroad -no_init -no_splash -exit -threads $threads \
+  [file join [file dirname [info script]] route_repair_extract.tcl] >@ stdout 2>@ stderr
+file delete $results/closure_in.odb
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $results/closure_in.spef
 }
@@ -129,6 +132,10 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# The database is written before the extraction of the result, since extract_parasitics rewrites
+# the wires that it reads and drops the router's patches.
+orfs_write_db $results/6_1_fill.odb
+
 # timing of the result, on its own extraction
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/closure_out.spef
@@ -141,5 +148,3 @@ foreach corner $::env(CORNERS) {
   report_checks -path_delay min_max -corner $corner -format end
 }
 report_tns
-
-orfs_write_db $results/6_1_fill.odb

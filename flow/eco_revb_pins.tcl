@@ -33,6 +33,8 @@ foreach name $report {
 
 # The report nets lose their west-edge wiring. The incremental global router takes up a net only
 # when its connections change, not when its pin moves, so each port is joined to its net again.
+# Revision A's route repair leaves the clock nets do-not-touch (rpt_clk among them), which forbids
+# the reconnection; the mark is lifted for it and set again.
 foreach name $report {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
@@ -40,8 +42,11 @@ foreach name $report {
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $bterm disconnect
   $bterm connect $net
+  $net setDoNotTouch $held
 }
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_pins.rpt
 

@@ -16,15 +16,22 @@ set results $::env(RESULTS_DIR)
 set hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
 set setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
 
+# Extraction runs in a child process on a copy of the database: extract_parasitics in this run
+# would rewrite the wires that the router holds and drop its patches (run r4 lost 134,000 patch
+# rectangles that way, and its GDS then missed four degenerate stubs that the database kept).
 proc route_repair_extract { spef } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(ROUTE_REPAIR_RCX_RULES)
-  write_spef $spef
-  file delete $::env(DESIGN_NAME).totCap
+  set odb [file rootname $spef].odb
+  write_db $odb
+  set threads [expr { [info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1 }]
+  exec env RR_ODB=$odb RR_RULES=$::env(ROUTE_REPAIR_RCX_RULES) RR_SPEF=$spef \
+    openroad -no_init -no_splash -exit -threads $threads \
+    [file join $::route_repair_dir route_repair_extract.tcl] >@ stdout 2>@ stderr
+  file delete $odb
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
+set ::route_repair_dir [file dirname [info script]]
 
 proc route_repair_report { label } {
   foreach corner $::env(CORNERS) {
@@ -86,20 +93,33 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# A cell swapped for another threshold voltage of the same cell keeps its place, outline and pins
+# (the kit's L, R and SL cells differ only below the first metal), so its nets keep their wires.
+proc route_repair_footprint { master } {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} footprint
+  return $footprint
+}
 set touched {}
 set added 0
 set changed 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $before $name] } {
     lappend touched $inst
     incr added
   } elseif { [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    lappend touched $inst
-    incr changed
+    lassign [dict get $before $name] old_master old_location
+    if { $old_location eq [$inst getLocation] &&
+         [route_repair_footprint $old_master] eq [route_repair_footprint [[$inst getMaster] getName]] } {
+      incr swapped
+    } else {
+      lappend touched $inst
+      incr changed
+    }
   }
 }
-puts "route repair: $added instances added, $changed resized or moved"
+puts "route repair: $added instances added, $changed resized or moved, $swapped swapped for another threshold voltage in place"
 
 set cells 0
 set fast_cells 0
@@ -121,7 +141,7 @@ if { $fast_cells > 0.25 * $cells } {
 
 if { [llength $touched] == 0 } {
   global_route -end_incremental
-  puts "route repair: nothing changed, no second detailed route"
+  puts "route repair: no new, resized or moved cell, no second detailed route"
 } else {
   set nets {}
   foreach inst $touched {
