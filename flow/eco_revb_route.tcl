@@ -29,6 +29,11 @@ if { ![design_is_routed] } {
 }
 step_done antennas
 
+# The whole route changes every wire, clock wires too, so the repair on the routed extraction runs
+# here as in revision A's route stage, with the clock network held (flow/route_repair.tcl).
+source [file join [file dirname [info script]] route_repair.tcl]
+step_done route_repair
+
 # fill and supply pins
 log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
