@@ -26,7 +26,6 @@ proc route_repair_extract { spef } {
   exec env RR_ODB=$odb RR_RULES=$::env(ROUTE_REPAIR_RCX_RULES) RR_SPEF=$spef \
     openroad -no_init -no_splash -exit -threads $threads \
     [file join $::route_repair_dir route_repair_extract.tcl] >@ stdout 2>@ stderr
-  file delete $odb
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -139,26 +138,37 @@ if { $fast_cells > 0.25 * $cells } {
   error "SLVT share is over 25%"
 }
 
-if { [llength $touched] == 0 } {
-  global_route -end_incremental
-  puts "route repair: no new, resized or moved cell, no second detailed route"
+set nets {}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "route repair: [dict size $nets] nets with a new, resized or moved pin lose their wires"
+global_route -end_incremental
+# The incremental global route takes the wires off every net that it routes again, those of a
+# swapped cell too (run r5's first attempt ended with unrouted nets after one swap), so every
+# signal net with two or more pins and no wire goes to the second route.
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $nets [$net getName]] } {
+    continue
+  }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 } {
+    dict set nets [$net getName] $net
+    puts "route repair: [$net getName] has no wire after the incremental global route"
+  }
+}
+if { [dict size $nets] == 0 } {
+  puts "route repair: no net to route again, no second detailed route"
 } else {
-  set nets {}
-  foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "route repair: [dict size $nets] nets with a new, resized or moved pin lose their wires"
-  global_route -end_incremental
   set route_start [clock seconds]
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
