@@ -124,8 +124,11 @@ minutes on seven threads.
     make global_place   global placement, scan stitching, scan port buffers
     make place          placement repair and detailed placement
     make cts            clock trees, memories on their own buffers, repair against the tree
-    make route          global and detailed routing
-    make final          closure ECO on the routed database, fill, extraction, GDS
+    make grt            global route, where a run is judged before its detailed route
+    make route          global and detailed routing; the route stage's own run then repairs on the
+                        routed extraction and routes the touched nets again (flow/route_repair.tcl)
+    make final          fill, extraction, final report, GDS
+    make closure        fallback only: the closure ECO in a run of its own, which routes every net again
     make views          GDS, LEF, netlist, SPEF, SDC and a Liberty view for each corner
     make revb           revision B: the ECO on revision A's final database, then its GDS
     make handoff        hand-off views of one revision (REVISION=A or B) and their manifest
