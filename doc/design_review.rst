@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, by working co
 Rows R1 to R9 are the faults of the first review and S1 to S5 those of a second. Rows C1 to C3 record the
 architecture changes made since, each reviewed against the case that it answers. Rows V1 to V4 are the
 faults found by a review of those architecture changes. Rows P1 to P6 are the findings of the review of
-the first full pass (run r1). Rows G1 to G5 are the faults found by the review of the power analysis
+the first full pass (run r1), and P7 to P9 findings of the closing runs r3 to r5. Rows G1 to G5 are the faults found by the review of the power analysis
 change, which judges static IR drop at the sustained window and feeds the grid through bumps. Bench runs
 are named as in the specification (Verification).
 
@@ -217,8 +217,17 @@ are named as in the specification (Verification).
        the sample port registers of r1 were at most 27.2 ps from the mean (sign-off, port_skew/func/SS).
        The own clock tree report now holds the sample port registers to 35 ps of the mean at every
        corner, and its bad copy (an input register moved onto the root net) fails on it. On run r2 they
-       were at most 21.3 ps from the mean at SS.
-     - make clock_tree and clock_tree_bad
+       were at most 21.3 ps from the mean at SS. Run r3 missed that target: 36.8 ps at SS after routing,
+       because the tree builder had put five delay buffers between core_clk and the branch of the 181
+       ungated registers, which then arrived at 296 to 312 ps against a mean of 275 ps. The clock tree
+       hook now takes delay buffers out of that chain, nearest the branch first, while the branch's mean
+       arrival stands more than half a buffer's delay above the mean over all registers (placement
+       estimate, SS). On r3's placement one buffer of 24.3 ps came out, and the input port registers went
+       from 27.2 to 38.6 ps off the mean to 5.8 to 17.2 ps (own clock tree report on the clock tree
+       stage's database, placement estimate, SS). After routing (r5), the
+       ungated registers arrive at 272.5 to 290.8 ps against a mean of 273.2 ps, and the input port
+       registers lie 3.9 to 17.6 ps off the mean at SS (sign-off's port_skew: 17.6 ps).
+     - make clock_tree and clock_tree_bad; run record r5
    * - P4
      - The precoder's cross-product stage starts at x1 scan flops whose outputs reach the multipliers
        through two levels of buffers.
@@ -239,6 +248,42 @@ are named as in the specification (Verification).
      - The closing run is recorded with ``signoff run --record``, and every figure names its run and
        commit.
      - README and runs/signoff.csv
+   * - P7
+     - Run r3 routed with a pre-route hold margin of 10 ps and missed hold by 0.17 ps at FF on two scan
+       inputs: the routed extraction gave less hold slack than the global-route estimate.
+     - high
+     - scripts/hold_estimate.tcl writes the global-route estimate at FF of every endpoint in sign-off's
+       func constraints, and scripts/hold_margin.py sets it against sign-off's routed slack. Over the
+       200 worst routed endpoints the slack fell by at most 8.6 ps in r2 and 14.5 ps in r3 (99th
+       percentile 7.2 and 11.5 ps, median 2.1 and 2.8 ps), most on scan inputs. HOLD_SLACK_MARGIN is
+       20 ps, which leaves 5.5 ps for the largest drop seen; it cost 4,082 hold buffers after the tree
+       and 276 at global route in r4, against 1,324 and 217 in r3 (81,679 standard cells and 10,161.5 um2
+       at the flow's final report against r3's 78,882 and 9,958.3 um2, 2.0% more area). Shift mode cannot be estimated in OpenSTA, whose clock
+       gates pass no edge with scan_en at 1; its scan-input hold checks are the func mode's. Routed (r5,
+       sign-off): hold at FF +12.2 ps in func between registers and +9.1 ps in shift on a scan input
+       port's path; setup at SS +16.6 ps.
+     - runs/r4_hold_margin.txt; run record r5
+   * - P8
+     - A post-route repair in a run of its own routes every net again (r3's closure stage: 22,225
+       markers after its first pass). The repair was moved into the route stage's own run, after its
+       detailed route. There, in run r4, the second detailed route still assigned every net's tracks
+       again (DRT-0184, the same 327,786 vertical and 224,919 horizontal wires as the first) and took
+       27.0 minutes against 53.1 for the first, ending at 0 markers in two passes. And
+       extract_parasitics in that run rewrote the router's wires and dropped its patches: r4's final DEF
+       held 355 patch rectangles against r3's 134,801, and sign-off's lvs found four degenerate M2 stubs
+       of the database missing from the GDS.
+     - high
+     - The repair extracts a copy of the database in a child process (flow/route_repair_extract.tcl),
+       and a cell swapped for another threshold voltage at the same place keeps its wires. r4's repair
+       was one such swap, so run r5, the same flow through global route and this route stage, routes
+       once. The fallback closure stage extracts the same way.
+     - run records r4 and r5, sign-off lvs
+   * - P9
+     - The hand-off's three SPEF files of revision A (r3) were identical once their dates were removed,
+       since the kit's extraction rules hold one RC corner, so they only looked like corners.
+     - low
+     - One SPEF for the three corners, and the integration note says why.
+     - handoff/MANIFEST.csv, integration note
    * - G1
      - The bump sources read 1.45% on VDD and 1.27% on VSS only on a trial grid with M7 straps every
        5.4 um. The flow's grid has them every 10.8 um. On run r1's database with the flow's grid laid on

@@ -327,8 +327,8 @@ The chip feeds the block through bumps over the ends of the M9 straps, one VDD a
 50 um along the north and the south edge, the two nets alternating every 25 um. A bump is about 12 um
 across and feeds the strap under its centre at 1, 6 and 11 um from the strap's end, and the straps of
 its net on either side at 6 um. Sign-off places its supply sources at these points. Run r1 was built
-with an earlier grid (1.6 um straps every 10.8 um) and run r2 with M7 straps every 10.8 um; run r3 and
-revision B carry the grid above.
+with an earlier grid (1.6 um straps every 10.8 um) and run r2 with M7 straps every 10.8 um; runs r3 to r5
+and revision B carry the grid above.
 
 .. list-table::
    :header-rows: 1
@@ -362,8 +362,8 @@ simulation, so clock gating counts and glitch power does not. The memories have 
 only, so every figure that includes them is an estimate.
 
 Run r1 predates the current grid and the full-load window of sign-off, and its figures are given for
-orientation. Revision A's figures come from run r3. Revision B has not been routed, so it has no
-figures yet.
+orientation. Revision A's figures come from run r5, its signed-off database (r3's are kept for
+comparison). Revision B has not been routed, so it has no figures yet.
 
 .. list-table::
    :header-rows: 1
@@ -371,20 +371,20 @@ figures yet.
 
    * - Figure
      - Run r1
-     - Revision A (r3)
-     - Revision B
+     - Run r3
+     - Revision A (r5)
    * - Standard-cell power, sustained window (mW)
      - 40.486
      - 40.257
-     - not measured
+     - 40.812
    * - Standard-cell power, idle window (mW)
      - 1.341
      - 1.341
-     - not measured
+     - 1.337
    * - Idle ratio, at most 15%
      - 3.3%
      - 3.3%
-     - not measured
+     - 3.3%
    * - Sign-off total, whole run (mW)
      - 25.85
      - not measured
@@ -392,15 +392,15 @@ figures yet.
    * - Sign-off total, sustained window (mW)
      - 79.38
      - 79.14
-     - not measured
+     - 79.70
    * - of which memories, estimate (mW)
      - 38.80
      - 38.80
-     - not measured
+     - 38.81
    * - Static IR drop, ``VDD`` and ``VSS``, sustained window, at most 2%
      - 7.14%, 8.15%
      - 1.79%, 1.55%
-     - not measured
+     - 1.80%, 1.55%
 
 Workload windows
 ~~~~~~~~~~~~~~~~
@@ -564,8 +564,8 @@ Static IR drop
 
 Sign-off computes the static drop at the power of its workload window, and its window is the
 sustained one, the block's normal state in service, which draws 3.07 times the whole-run average. The
-drop was measured at both windows on run r1's database, and at full load on the routed run r3 (run
-records g1 and r3).
+drop was measured at both windows on run r1's database, and at full load on the routed runs r3 and r5
+(run records g1, r3 and r5).
 
 .. list-table::
    :header-rows: 1
@@ -595,8 +595,12 @@ records g1 and r3).
      - sustained, 79.14
      - 1.79%
      - 1.55%
+   * - Current grid, bumps, routed r5 (revision A, signed off)
+     - sustained, 79.70
+     - 1.80%
+     - 1.55%
 
-The worst nodes of r3 are the clock buffers of the stream 1 delay-line memories, at (40.23, 33.75) um
+The worst nodes of r3 and r5 are the clock buffers of the stream 1 delay-line memories, at (40.23, 33.75) um
 for ``VDD`` and (49.032, 34.02) um for ``VSS``. Almost half of the sustained figure is memory power,
 with Liberty's 28.30 mW counted on top of the 10.5 mW of the IR assumption, so the drop is an estimate
 and higher than the assumption alone would give.
@@ -672,8 +676,8 @@ netlist's checksum is changed, and passes only if that file alone fails.
 Limits and open items
 ---------------------
 
-The block is not signed off. Every open item below stands against revision A, and revision B inherits
-it unless it says otherwise.
+Revision A is signed off (run r5, SIGNOFF PASS). Every open item below stands against revision A, and
+revision B inherits it unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -683,29 +687,30 @@ it unless it says otherwise.
      - State
      - Shown by
    * - Hold at FF
-     - -0.17 ps on two scan inputs of interpolator 1, in func and shift. The closure stage repairs them
-       with two hold buffers and routes the database again.
-     - run r3
+     - Met: +12.2 ps in func, +9.1 ps in shift on a scan input port's path. r3 had missed by 0.17 ps;
+       the pre-route hold margin is now 20 ps, derived from r2's and r3's routed results.
+     - run r5, design review P7
    * - Sample input registers
-     - Up to 36.8 ps from core_clk's mean arrival at SS, within sign-off's 50 ps but over the design
-       review's 35 ps, which keeps room for revision B's reroutes.
-     - run r3, own check
+     - 17.6 ps from core_clk's mean arrival at SS, against the design review's 35 ps and sign-off's
+       50 ps, which leaves room for revision B's reroute of every clock wire.
+     - run r5, own check and sign-off
    * - Revision B
-     - The ECO and its sign-off configuration are written and were run through the pin move, repair and
-       global route on run r3's database, where 8 hold buffers were added. It has not been routed or
-       signed off, so it has no views and no figures.
+     - The ECO and its sign-off configuration are written, and were run through the pin move, repair and
+       global route on run r3's database, where 8 hold buffers were added. It has not been run on r5's
+       signed-off database, routed or signed off, so it has no views and no figures.
      - run r3, ECO steps
    * - Hand-off views
-     - Revision A's views are written from run r3's database and listed in the manifest. That database
-       is not signed off.
-     - ``make handoff`` on r3
+     - Revision A's views are written from run r5's signed-off database and listed in the manifest;
+       ``make handoff_check_bad`` failed on the changed netlist checksum alone.
+     - ``make handoff`` on r5
    * - Memory models
      - Typical Liberty only, with a 10% derate. Timing and power figures that include the memories are
        estimates, and the GDS references the memories without defining them.
      - kit
    * - Cell count
-     - 72,765 synthesized cells, 52% above the estimate of 48,000.
-     - runs s1, s2, p5
+     - 72,765 synthesized cells, 52% above the estimate of 48,000, and 81,679 after routing with the
+       hold buffers of the 20 ps margin.
+     - runs s1, s2, p5, r5
    * - Timing model
      - func mode only. The scan ports are constant in it, and shift is timed from the SDC and the
        netlist.
@@ -713,9 +718,9 @@ it unless it says otherwise.
    * - Four-state simulation
      - Bits of the loop engine's fill count stay unknown through the core reset in the netlist, because
        the synthesized clear reads its own output. No output depends on them.
-     - runs r1 to r3
+     - runs r1 to r5
    * - Surviving mutants
      - Two. A ``test_mode`` stuck-at on a ``scan_out`` gate whose other input is tied low until the
        chains are stitched, and bit 2 of a 4-bit sum compared with 8, where only bit 3 decides. Neither
        can change an output of the RTL.
-     - runs r1 to r3
+     - runs r1 to r5

@@ -8,8 +8,8 @@ budget to 500 ps and the DAC output budget to 480 ps. Pins, clocks, budgets, sup
 in the integration note.
 
 Release 1.0 has not been made. A release needs ``signoff run --release`` to pass on both
-configurations, and neither revision is signed off yet. The state of each revision follows, with the
-run that gives each figure.
+configurations; revision A is signed off, and revision B has not been run on its database. The state of
+each revision follows, with the run that gives each figure.
 
 Revision A
 ----------
@@ -21,24 +21,30 @@ Revision A
    * - Item
      - State
    * - Closing run
-     - r3, the flow of commit a4c4c60, sign-off recorded in ``runs/signoff.csv``
+     - r5, the flow of commit b7bddf6 (stages up to global route from r4, commit 38743b4, the same
+       scripts), sign-off recorded in ``runs/signoff.csv``
    * - Sign-off verdict
-     - SIGNOFF FAIL, 25 checks passing; two endpoints miss hold by 0.17 ps at FF
+     - SIGNOFF PASS, 28 checks passing; ``--release`` not run
    * - Own checks
-     - scan shift, four-state simulation, SLVT share, outline and idle power pass; the clock tree report
-       misses its 35 ps target for the sample input registers (36.8 ps at SS)
+     - scan shift (16 chains), four-state simulation, SLVT share (0.13%), outline, clock tree and idle
+       power pass
    * - Setup, func
-     - SS +6.5 ps, TT +289 ps, FF +358 ps
-   * - Hold, func and shift
-     - SS +3.9 ps, TT +3.7 ps, FF -0.17 ps
+     - SS +16.6 ps, TT +279.7 ps, FF +350.2 ps
+   * - Hold, func / shift
+     - SS +28.9 / +25.0 ps, TT +20.1 / +16.1 ps, FF +12.2 / +9.1 ps
    * - Static IR drop at full load
-     - VDD 1.79%, VSS 1.55% at 79.1 mW
+     - VDD 1.80%, VSS 1.55% at 79.7 mW
+   * - Sample port registers
+     - 17.6 ps from core_clk's mean arrival at SS (sign-off's bar 50 ps, design review 35 ps)
    * - Idle power
-     - 3.3% of full load, 1.341 of 40.257 mW of standard cells at TT
+     - 3.3% of full load, 1.337 of 40.812 mW of standard cells at TT (sustained window 12,438.5 to
+       14,587.5 ns, idle window 14,948.5 to 16,948.5 ns, activity from the workload run on the final
+       netlist)
    * - Die
-     - 193.968 x 125.280 um, 75,964 placed cells
+     - 193.968 x 125.280 um, 81,679 standard cells after routing
    * - Hand-off views
-     - written from r3's database by ``make handoff REVISION=A`` and listed in ``handoff/MANIFEST.csv``
+     - written from r5's database by ``make handoff REVISION=A`` and listed in
+       ``handoff/MANIFEST.csv`` (run flow_r5, commit b7bddf6)
 
 Revision B
 ----------
@@ -54,7 +60,8 @@ Revision B
    * - Changed pins
      - the 68 report pins only, on M5 at the north edge from x = 0.252 to 13.116 um
    * - Run so far
-     - pin move, port-path repair and global route on run r3's database: 8 hold buffers added on
+     - not run on r5's signed-off database. Earlier, pin move, port-path repair and global route on
+       run r3's database: 8 hold buffers added on
        sample input paths, none resized or moved, of 74,752 cells; at the flow's estimate the sample
        inputs keep 46.2 ps of setup and 10.1 ps of hold against revision B's budgets, the report inputs
        363.7 ps and 10.3 ps

@@ -8,16 +8,16 @@ molalla_pru,bench_latency_cycles,11.5
 molalla_pru,bench_report_latency_cycles,11
 molalla_pru,bench_samples_per_cycle,2
 molalla_pru,bench_taps_latency_cycles,9
-molalla_pru,cell_area_um2,9848.13
+molalla_pru,cell_area_um2,10051.3
 molalla_pru,core_area_um2,23410.1
 molalla_pru,die_area_um2,24300.3
 molalla_pru,excepted_endpoints,642
 molalla_pru,exceptions,28
-molalla_pru,hold_slack_ns,-0.000169
+molalla_pru,hold_slack_ns,0.009078
 molalla_pru,max_delays_ns,1.5
 molalla_pru,period_ns,1
-molalla_pru,power_mw,79.1443
-molalla_pru,setup_slack_ns,0.006505
+molalla_pru,power_mw,79.702
+molalla_pru,setup_slack_ns,0.016564
 molalla_pru,synth_cells,72765
 molalla_pru,timed_endpoints,26183
-molalla_pru,wire_length_um,511250
+molalla_pru,wire_length_um,513719

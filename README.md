@@ -10,70 +10,68 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed database of run r3, with the cells coloured by unit: stream 0's memories
+The picture is the routed database of run r5, with the cells coloured by unit: stream 0's memories
 along the north edge and stream 1's along the south edge, the interpolators beside them, the precoder in
 the east, the loop engine in the centre band and the report receiver's registers in the north-west
 corner.
 
 ## Status
 
-Revision A is not signed off. The figures below come from run r3, the flow of commit a4c4c60 from
-synthesis to GDS, and from the whole sign-off run on its routed database before the closure stage
-(`-D flow=r3base`, links to that database) in both modes at SS, TT and FF, recorded in
-`runs/signoff.csv`. The verdict was SIGNOFF FAIL with 25 checks passing: the drop at full
-load, slew and capacitance, clock trees, DRC, LVS, routing, equivalence, crossings, power, the benches,
-coverage and mutants passed. Two endpoints missed hold by 0.17 ps at FF, both scan inputs of
-interpolator 1, and they stand in `signoff/pending`. The closure stage of the flow found the same two
-endpoints on its own extraction, added two hold buffers and began to route the database again whole,
-but the kernel stopped that run for lack of memory in its second routing pass, while a sign-off run,
-the own checks and the hand-off views ran beside it. It has to run again on its own.
+Revision A is signed off: `signoff run signoff/molalla_pru.toml -D flow=flow_r5 --record` gave SIGNOFF
+PASS with 28 checks passing (frozen, antenna, rebuilt, levels, faults and record not applicable) on the
+routed database of run r5, recorded in `runs/signoff.csv`. Run r5 is the flow of commit b7bddf6: its
+stages up to global route are byte for byte run r4's (commit 38743b4, whose flow before the route stage
+is the same), and its route stage, fill, final report and GDS ran at b7bddf6 (record
+`runs/r5_closing.rst`). The own checks on the same database (`make own_checks`) pass: scan shift through all 16 chains, four-state
+simulation, SLVT share, outline, clock tree and idle power; their runs on the bad inputs are listed in
+the run record. Revision A's hand-off views were written from it by `make handoff REVISION=A` and
+listed in `handoff/MANIFEST.csv`.
 
-Of the own checks, the clock tree report misses its sample input register target: 36.8 ps from the
-mean arrival at SS against the design review's 35 ps (sign-off's bar is 50 ps). It is listed in
-`signoff/pending` too.
-
-Revision B is written (`make revb`, `signoff/molalla_pru_revb.toml`) and was run through its pin move,
-repair and global route on run r3's database, where it added 8 hold buffers on sample input paths and
-changed nothing else; it has not been routed or signed off. Release 1.0 has not been made, because
-neither revision is signed off.
+Revision B is written (`make revb`, `signoff/molalla_pru_revb.toml`) but has not been run on r5's
+database, so it is neither routed nor signed off, and release 1.0 has not been made.
 
 The RTL is frozen at commit 6e5ceeb, the last change under `rtl/`. Later RTL changes need a reason from
 a report, a review or a failing test, named in the commit. The outline is one of the locked limits.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, func | 1.0 ns, 30 ps uncertainty, 5% derates | SS +6.5 ps, TT +289 ps, FF +358 ps | r3 |
-| hold, func and shift | 8 ps uncertainty | SS +3.9 ps, TT +3.7 ps, FF -0.17 ps (2 endpoints) | r3 |
-| sample port registers | within 50 ps of the mean arrival (35 ps in the design review) | 36.8 ps at SS, 30.7 at TT, 27.7 at FF | r3 |
-| clock-pin slew, TT | at most 60 ps | 48.4 ps | r3 |
-| clock trees, SS | core_clk insertion 400 ps, skew 120 ps | 313.0 ps, 74.8 ps | r3, own script |
-| samples per cycle | 2.0 | 2.0 | r3, bench |
-| sample latency at zero delay | at most 13 cycles, equal for both streams | 11.5 cycles, equal | r3, bench |
-| report to taps in use | at most 14 cycles | 9 (taps) and 11 (matrix) | r3, bench |
-| cells | estimate 48,000 | 72,765 synthesized, 75,964 placed, 9,848 um2 after routing | r3 |
-| outline | 1.6:1, 54%, die at most 24,301 um2 | die 193.968 x 125.280 um (24,300 um2) | r3, own script |
-| SLVT share | at most 25% | 0.1% | r3, own script |
-| static IR drop, full load | 2% per rail | VDD 1.79%, VSS 1.55% at 79.1 mW | r3 |
-| slew, capacitance | Liberty limits | pass | r3 |
-| idle power | at most 15% of full load | 3.3% (1.341 of 40.257 mW of standard cells, TT) | r3, own script |
-| DRC | no marker beyond a stock block's | none | r3 |
-| LVS, routing, equivalence, gate-level bench, crossings | sign-off | pass | r3 |
-| mutants | 26 of 30, 14 of 20 in control | pass, 2 survivors | r3 |
-| coverage | 90% lines and branches | pass | r3 |
-| scan shift, four-state simulation | own scripts | pass, 16 chains | r3 |
+| core_clk setup, func | 1.0 ns, 30 ps uncertainty, 5% derates | SS +16.6 ps, TT +280 ps, FF +350 ps | r5 |
+| hold, func | 8 ps uncertainty | SS +28.9 ps, TT +20.1 ps, FF +12.2 ps | r5 |
+| hold, shift | 8 ps uncertainty | SS +25.0 ps, TT +16.1 ps, FF +9.1 ps | r5 |
+| sample port registers | within 50 ps of the mean arrival (35 ps in the design review) | 17.6 ps at SS, 16.9 at TT | r5 |
+| clock-pin slew, TT | at most 60 ps | 50.1 ps | r5 |
+| clock trees, SS | core_clk insertion 400 ps, skew 120 ps | 322.9 ps, 87.1 ps | r5, own script |
+| samples per cycle | 2.0 | 2.0 | r5, bench |
+| sample latency at zero delay | at most 13 cycles, equal for both streams | 11.5 cycles, equal | r5, bench |
+| report to taps in use | at most 14 cycles | 9 (taps) and 11 (matrix) | r5, bench |
+| cells | estimate 48,000 | 72,765 synthesized, 81,679 after routing, 10,161.5 um2 (flow), 10,051 um2 (sign-off) | r5 |
+| outline | 1.6:1, 54%, die at most 24,301 um2 | die 193.968 x 125.280 um (24,300 um2) | r5, own script |
+| SLVT share | at most 25% | 0.13% | r5, own script |
+| static IR drop, full load | 2% per rail | VDD 1.80%, VSS 1.55% at 79.7 mW | r5 |
+| slew, capacitance | Liberty limits | pass | r5 |
+| idle power | at most 15% of full load | 3.3% (1.337 of 40.812 mW of standard cells, TT) | r5, own script |
+| DRC | no marker beyond a stock block's | none | r5 |
+| LVS, routing, equivalence, gate-level bench, crossings | sign-off | pass | r5 |
+| mutants | 85% of all, 70% in control | 28 of 30 (2 survive), 20 of 20 in control | r5 |
+| coverage | 90% lines and branches | pass | r5 |
+| scan shift, four-state simulation | own scripts | pass, 16 chains | r5 |
 
 Open, with the run that shows each:
 
-- Hold at FF, -0.17 ps on two endpoints (r3), for the closure stage.
-- The sample input registers' offset from the mean arrival, 36.8 ps against 35 ps at SS (r3). The
-  ungated registers arrive later than the gated subtrees, and the tree builder balances the two only
-  coarsely.
-- Revision B: not routed, not signed off; its hand-off views and idle figure wait for it.
-- The closure ECO stage (`flow/eco_closure.tcl`) routes the whole database again after any repair,
-  because a detailed route in a session of its own reroutes every net, so a repair costs about 65
-  minutes.
-- The cell count is 52% above the estimate. No synthesis setting that met 1 GHz came near it, and
-  TAPS = 3 is the nearest of the four (runs s1, s2, p5).
+- Revision B: not run on r5's database, not routed, not signed off; its hand-off views and idle figure
+  wait for it. Its route step now runs the same repair on the routed extraction as revision A's route
+  stage.
+- Release 1.0 and `signoff run --release` on either configuration: not run.
+- `make signoff` has not been run from a clean checkout in one piece. From r4's and r5's stage times the
+  flow to GDS takes about 2 hours 5 minutes on seven threads (route stage 92 minutes with its second
+  detailed route), and a whole sign-off 20 minutes.
+- A repair after routing costs a second detailed route of about 28 minutes even inside the route stage's
+  own run, since the router assigns every net's tracks again (r4, r5; design review P8). r5's repair was
+  one threshold-voltage swap, and the incremental global route took the wires of its three nets, which
+  forced that route.
+- The hold margin of 20 ps costs 2,797 cells and 203 um2 (2.0%) against r3 (design review P7). The cell
+  count is 70% above the estimate. No synthesis setting that met 1 GHz came near it, and TAPS = 3 is the
+  nearest of the four (runs s1, s2, p5).
 - Two mutants survive: a test_mode stuck-at on a scan_out gate whose other input is tied low until the
   chains are stitched, and bit 2 of a 4-bit sum compared with 8, where only bit 3 decides. Neither can
   change an output of the RTL.
@@ -83,8 +81,8 @@ Open, with the run that shows each:
 - Sign-off counts each memory's Liberty power on top of the power that the specification states for
   it, so the drop at full load is an estimate on the safe side. The drop is judged over the workload's
   sustained window since run r2 (record g1), and the chip's bumps are modelled with a footprint.
-- `make signoff` has not been run from a clean checkout in one piece. From r3's stage times the flow to
-  GDS takes about 1 hour 50 minutes on seven threads and a whole sign-off about 20 minutes.
+- The hand-off carries one SPEF for the three corners, since the kit's extraction rules hold one RC
+  corner (design review P9).
 
 ## Layout of the repository
 
