@@ -172,7 +172,15 @@ set by the precoder's latest register (u_precoder/imaginary_cross[45], 322.9 ps)
 target. Clock-pin slew at TT: 50.1 ps (sign-off), at most 60.
 
 The own checks on r5's final database (``make own_checks``): scan shift through all 16 chains, xprop,
-vt_share, outline, clock_tree and idle_power pass, and the own checks on their bad inputs were still running when this record was first committed (see the README).
+vt_share, outline, clock_tree and idle_power pass, and each failed on its bad input. In that run the clock tree report's bad copy could not be written:
+its generator moves an input register's clock pin to the root net, and the route repair leaves the clock
+nets do-not-touch (ODB-0372). The generator now lifts the mark in the copy
+(tests/cases/clock_tree_skew.tcl), and ``make clock_tree_bad`` then failed as it must: core_clk skew
+307.7 ps and the input port registers up to 257.9 ps off the mean.
+
+``make handoff REVISION=A`` wrote revision A's views of r5 (handoff/MANIFEST.csv names flow_r5 and
+b7bddf6); ``make handoff_check REVISION=A`` wrote them again and every file matched its manifest row, and
+``make handoff_check_bad`` failed on the changed netlist checksum alone.
 
 What was not run
 ----------------

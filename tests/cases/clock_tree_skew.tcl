@@ -42,6 +42,9 @@ if {$name eq ""} {
 }
 set iterm [dict get $registers $name]
 puts "[dict size $registers] core_clk registers; $name/[[$iterm getMTerm] getName] moves from [[$iterm getNet] getName] to [$root getName]"
+# the flow's route repair leaves the clock nets do-not-touch, which forbids the move in this copy
+[$iterm getNet] setDoNotTouch 0
+$root setDoNotTouch 0
 $iterm disconnect
 $iterm connect $root
 write_db $::env(SKEWED_ODB)

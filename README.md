@@ -23,8 +23,8 @@ routed database of run r5, recorded in `runs/signoff.csv`. Run r5 is the flow of
 stages up to global route are byte for byte run r4's (commit 38743b4, whose flow before the route stage
 is the same), and its route stage, fill, final report and GDS ran at b7bddf6 (record
 `runs/r5_closing.rst`). The own checks on the same database (`make own_checks`) pass: scan shift through all 16 chains, four-state
-simulation, SLVT share, outline, clock tree and idle power; their runs on the bad inputs are listed in
-the run record. Revision A's hand-off views were written from it by `make handoff REVISION=A` and
+simulation, SLVT share, outline, clock tree and idle power; each failed on its bad input (the clock tree report's bad copy after
+a fix to its generator, record r5). Revision A's hand-off views were written from it by `make handoff REVISION=A` and
 listed in `handoff/MANIFEST.csv`.
 
 Revision B is written (`make revb`, `signoff/molalla_pru_revb.toml`) but has not been run on r5's
