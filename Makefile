@@ -3,6 +3,8 @@ NUM_CORES = 7
 WORK_HOME ?= $(CURDIR)/build/flow
 TOP = molalla_pru
 RESULTS = $(WORK_HOME)/results/asap7/$(TOP)/base
+# the work folder as sign-off's variable flow names it, under build/
+FLOW_NAME = $(patsubst $(CURDIR)/build/%,%,$(WORK_HOME))
 # The final database is the flow's own (base), whose route stage repairs on the routed extraction
 # and routes again in the same run (flow/route_repair.tcl). The closure variant, which reloads the
 # routed database and routes it again whole, is a fallback only: make closure, then
@@ -27,32 +29,38 @@ OWN_CHECKS = scan_shift xprop vt_share outline clock_tree idle_power
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
+# Each step of a build is logged with its start, wall time in seconds, peak memory in KB and exit
+# status. make signoff SIGNOFF_FLAGS=--release applies the release bars to both revisions.
+STEP_LOG ?= $(WORK_HOME)/steps.csv
+STEP = $(CURDIR)/scripts/step_time.sh $(STEP_LOG)
+SIGNOFF_FLAGS ?=
+
 .PHONY: synth floorplan global_place place cts grt route final closure views signoff own_checks $(OWN_CHECKS) $(addsuffix _bad,$(OWN_CHECKS)) check floorplan_check model_test function early image ci clean
 
 synth:
-	$(ORFS) synth
+	$(STEP) synth $(ORFS) synth
 
 floorplan: synth
-	$(ORFS) floorplan
+	$(STEP) floorplan $(ORFS) floorplan
 
 global_place: floorplan
 	$(ORFS) 3_3_place_gp
 
 place: floorplan
-	$(ORFS) place
+	$(STEP) place $(ORFS) place
 
 cts: place
-	$(ORFS) cts
+	$(STEP) cts $(ORFS) cts
 
 # global route alone, where a run is judged before its detailed route
 grt: cts
-	$(ORFS) grt
+	$(STEP) grt $(ORFS) grt
 
 route: cts
-	$(ORFS) route
+	$(STEP) route $(ORFS) route
 
 final: route
-	$(ORFS) finish
+	$(STEP) final $(ORFS) finish
 
 # Fallback: the closure ECO on the routed database runs as the fill step of a flow variant of its
 # own, followed by that variant's final report and GDS. Its detailed route, in a run of its own,
@@ -70,23 +78,23 @@ VIEWS = $(WORK_HOME)/views
 
 views: final
 	mkdir -p $(VIEWS)
-	for corner in slow fast typical; do \
+	$(STEP) views sh -c 'for corner in slow fast typical; do \
 		FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner PROJECT_DIR=$(CURDIR) \
 			$(OPENROAD) scripts/write_views.tcl > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
-	done
+	done'
 	ls -l $(VIEWS)
 
 # The whole sign-off: the command, then the project's own checks. A miss of an own check that stands
 # in signoff/pending is reported as open; any other miss fails the target. Each own check is also run
 # on its bad input, where it must fail.
 signoff: views revb
-	signoff run signoff/$(TOP).toml -j $(NUM_CORES)
-	$(MAKE) --no-print-directory own_checks
-	signoff run signoff/$(TOP)_revb.toml -D flow=$(REVB_FLOW) -j $(NUM_CORES)
-	$(MAKE) --no-print-directory own_checks FINAL=$(REVB_RESULTS) OWN_LOGS=$(WORK_HOME)/revb_checks \
+	$(STEP) signoff_a signoff run signoff/$(TOP).toml -D flow=$(FLOW_NAME) $(SIGNOFF_FLAGS) -j $(NUM_CORES)
+	$(STEP) own_checks_a $(MAKE) --no-print-directory own_checks
+	$(STEP) signoff_b signoff run signoff/$(TOP)_revb.toml -D flow=$(FLOW_NAME) $(SIGNOFF_FLAGS) -j $(NUM_CORES)
+	$(STEP) own_checks_b $(MAKE) --no-print-directory own_checks FINAL=$(REVB_RESULTS) OWN_LOGS=$(WORK_HOME)/revb_checks \
 		CHECKS=$(CURDIR)/build/checks/revb
-	$(MAKE) --no-print-directory handoff REVISION=A
-	$(MAKE) --no-print-directory handoff REVISION=B
+	$(STEP) handoff_a $(MAKE) --no-print-directory handoff REVISION=A
+	$(STEP) handoff_b $(MAKE) --no-print-directory handoff REVISION=B
 
 OWN_LOGS ?= $(WORK_HOME)
 
@@ -304,22 +312,21 @@ handoff_check_bad:
 # work folder, so that the flow's own final report and GDS steps finish it
 REVB_RESULTS = $(WORK_HOME)/results/asap7/$(TOP)/revb
 REVB = $(ORFS) FLOW_VARIANT=revb
-REVB_FLOW = $(patsubst $(CURDIR)/build/%,%,$(WORK_HOME))
 
 .PHONY: revb revb_signoff revb_clock_bad revb_pin_bad
 
 revb: final
-	$(REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_pins.tcl RUN_LOG_NAME_STEM=5_0_pins \
+	$(STEP) revb_pins $(REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_pins.tcl RUN_LOG_NAME_STEM=5_0_pins \
 		ECO_INPUT_ODB=$(FINAL)/6_final.odb
-	$(REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=5_1_grt \
+	$(STEP) revb_grt $(REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=5_1_grt \
 		ECO_INPUT_ODB=$(REVB_RESULTS)/5_0_pins.odb
-	$(REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_route.tcl RUN_LOG_NAME_STEM=5_2_route \
+	$(STEP) revb_route $(REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_route.tcl RUN_LOG_NAME_STEM=5_2_route \
 		ECO_INPUT_ODB=$(REVB_RESULTS)/5_1_grt.odb
 	cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc
-	$(REVB) do-6_report do-gds
+	$(STEP) revb_final $(REVB) do-6_report do-gds
 
 revb_signoff: revb
-	signoff run signoff/$(TOP)_revb.toml -D flow=$(REVB_FLOW) -j $(NUM_CORES)
+	signoff run signoff/$(TOP)_revb.toml -D flow=$(FLOW_NAME) $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 
 # Copies of revision B with one clock buffer resized, and with mod_data[0] moved along its edge.
 # Each is a flow variant of its own and must fail the frozen check on that item.
@@ -328,7 +335,7 @@ revb_clock_bad:
 	mkdir -p $(WORK_HOME)/results/asap7/$(TOP)/revb_clock_bad
 	ODB=$(REVB_RESULTS)/6_final.odb BAD_ODB=$(WORK_HOME)/results/asap7/$(TOP)/revb_clock_bad/6_final.odb \
 		$(OPENROAD) tests/cases/revb_clock_buffer_resized.tcl
-	-signoff run signoff/$(TOP)_revb.toml --only frozen -D flow=$(REVB_FLOW) -D variant=revb_clock_bad \
+	-signoff run signoff/$(TOP)_revb.toml --only frozen -D flow=$(FLOW_NAME) -D variant=revb_clock_bad \
 		--out $(CHECKS)/revb_clock_bad
 	jq -e '.checks.frozen.items[] | select(.name == "clock_tree" and .status == "fail")' \
 		$(CHECKS)/revb_clock_bad/report.json
@@ -338,7 +345,7 @@ revb_pin_bad:
 	mkdir -p $(WORK_HOME)/results/asap7/$(TOP)/revb_pin_bad
 	ODB=$(REVB_RESULTS)/6_final.odb BAD_ODB=$(WORK_HOME)/results/asap7/$(TOP)/revb_pin_bad/6_final.odb \
 		$(OPENROAD) tests/cases/revb_pin_moved.tcl
-	-signoff run signoff/$(TOP)_revb.toml --only frozen -D flow=$(REVB_FLOW) -D variant=revb_pin_bad \
+	-signoff run signoff/$(TOP)_revb.toml --only frozen -D flow=$(FLOW_NAME) -D variant=revb_pin_bad \
 		--out $(CHECKS)/revb_pin_bad
 	jq -e '.checks.frozen.items[] | select(.name == "pins" and .status == "fail")' \
 		$(CHECKS)/revb_pin_bad/report.json
