@@ -14,6 +14,9 @@ if { [llength $buffers] == 0 } {
   error "no clock buffer found"
 }
 set inst [$block findInst [lindex [lsort $buffers] 0]]
+
+# the route repair leaves the clock buffers do-not-touch, which forbids the swap
+$inst setDoNotTouch 0
 $inst swapMaster [[ord::get_db] findMaster BUFx10_ASAP7_75t_L]
 puts "[llength $buffers] clock buffers; [$inst getName] now [[$inst getMaster] getName]"
 write_db $::env(BAD_ODB)
