@@ -162,17 +162,21 @@ clean:
 SCAN_SHIFT_BAD = $(CURDIR)/build/checks/scan_shift_bad
 XPROP_BAD = $(CURDIR)/build/checks/xprop_bad
 
+# The chains are stitched in placement and recorded in the flow's own reports; revision B keeps them.
+SCAN_CHAINS = $(WORK_HOME)/reports/asap7/$(TOP)/base/scan_chains.txt
+
 scan_shift:
-	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) ODB=$(FINAL)/6_final.odb \
+	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) ODB=$(FINAL)/6_final.odb SCAN_CHAINS=$(SCAN_CHAINS) \
 		$(OPENROAD) scripts/scan_shift.tcl
 
 # a copy with one stage out of shift, a constant shifted in, two stages swapped and a clock gate
 # without its test enable, each of which must fail
 scan_shift_bad:
 	mkdir -p $(SCAN_SHIFT_BAD)
-	ODB=$(FINAL)/6_final.odb SCAN_CHAINS=$(WORK_HOME)/reports/asap7/$(TOP)/base/scan_chains.txt \
+	ODB=$(FINAL)/6_final.odb SCAN_CHAINS=$(SCAN_CHAINS) \
 		BROKEN_ODB=$(SCAN_SHIFT_BAD)/broken.odb $(OPENROAD) tests/cases/scan_shift_broken.tcl
-	! FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) ODB=$(SCAN_SHIFT_BAD)/broken.odb REPORT_DIR=$(SCAN_SHIFT_BAD) \
+	! FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) ODB=$(SCAN_SHIFT_BAD)/broken.odb SCAN_CHAINS=$(SCAN_CHAINS) \
+		REPORT_DIR=$(SCAN_SHIFT_BAD) \
 		$(OPENROAD) scripts/scan_shift.tcl > $(SCAN_SHIFT_BAD)/check.log
 	cat $(SCAN_SHIFT_BAD)/check.log
 	grep -q "^FAIL  clock gates " $(SCAN_SHIFT_BAD)/check.log
@@ -207,14 +211,14 @@ vt_share_bad:
 	grep -q "^FAIL  slvt share" $(CHECKS)/vt_share_bad/vt_share.rpt
 
 outline:
-	RESULTS_DIR=$(FINAL) REPORT_DIR=$(CHECKS)/outline_check $(OPENROAD) scripts/outline_check.tcl
+	RESULTS_DIR=$(FINAL) SYNTH_ODB=$(RESULTS)/1_synth.odb REPORT_DIR=$(CHECKS)/outline_check $(OPENROAD) scripts/outline_check.tcl
 
 # a copy with the die widened on the east side, which must fail
 outline_bad:
 	rm -rf $(CHECKS)/outline_bad
 	mkdir -p $(CHECKS)/outline_bad
 	ODB=$(FINAL)/6_final.odb RESIZED_ODB=$(CHECKS)/outline_bad/die_resized.odb $(OPENROAD) tests/cases/outline_resized_die.tcl
-	! RESULTS_DIR=$(FINAL) ODB=$(CHECKS)/outline_bad/die_resized.odb REPORT_DIR=$(CHECKS)/outline_bad $(OPENROAD) scripts/outline_check.tcl
+	! RESULTS_DIR=$(FINAL) SYNTH_ODB=$(RESULTS)/1_synth.odb ODB=$(CHECKS)/outline_bad/die_resized.odb REPORT_DIR=$(CHECKS)/outline_bad $(OPENROAD) scripts/outline_check.tcl
 	grep -q "^FAIL  die " $(CHECKS)/outline_bad/outline_check.rpt
 
 # one corner a session, since OpenSTA mixes the clock latencies of corners loaded together
