@@ -226,8 +226,12 @@ are named as in the specification (Verification).
        from 27.2 to 38.6 ps off the mean to 5.8 to 17.2 ps (own clock tree report on the clock tree
        stage's database, placement estimate, SS). After routing (r5), the
        ungated registers arrive at 272.5 to 290.8 ps against a mean of 273.2 ps, and the input port
-       registers lie 3.9 to 17.6 ps off the mean at SS (sign-off's port_skew: 17.6 ps).
-     - make clock_tree and clock_tree_bad; run record r5
+       registers lie 3.9 to 17.6 ps off the mean at SS (sign-off's port_skew: 17.6 ps). Revision B (run
+       r5b) routes every clock wire again with the tree frozen. There the ungated registers arrive at
+       272.4 to 291.9 ps against a mean of 273.0 ps, and the input port registers lie 4.9 to 19.0 ps off
+       the mean at SS (sign-off's port_skew: 19.0 ps). The core_clk insertion is 322.0 ps, its skew
+       85.3 ps and the clock-pin slew at TT 49.1 ps, so the row is closed for both revisions.
+     - make clock_tree and clock_tree_bad; run records r5 and r5b
    * - P4
      - The precoder's cross-product stage starts at x1 scan flops whose outputs reach the multipliers
        through two levels of buffers.

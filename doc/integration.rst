@@ -122,9 +122,9 @@ Revision B moves the 68 report pins and nothing else. They run along the north e
 on M5, on every fourth M5 track from the first track east of the core's west edge, in revision A's order
 taken from the north-west corner: ``rpt_valid``, ``rpt_ready``, ``rpt_data[0]`` to ``[31]``,
 ``rpt_clk``, ``rpt_rst_n``, ``rpt_data[32]`` to ``[63]``, west to east. Their shape is that of the
-south edge's fixed M5 pins. The coordinates below were read from the ECO's pin step on run r2's
-database. The step places the pins by track from the die's edge, so they hold for every run of this
-outline.
+south edge's fixed M5 pins. The coordinates below were read from revision B's final database of run
+r5b (``scripts/port_pins.tcl``). The step places the pins by track from the die's edge, so they hold for
+every run of this outline.
 
 .. list-table::
    :header-rows: 1
@@ -160,25 +160,28 @@ block needs no clock from the chip beyond these three.
      - func period
      - shift period
      - Domain
-     - Tree at SS, limit (run r1)
+     - Tree at SS, limit (revision A r5, revision B r5b)
    * - ``core_clk``
      - 1.000 ns
      - 10 ns
      - sample path, loop engine, core side of the crossings
-     - insertion 400 ps (334.7), skew 120 ps (71.3)
+     - insertion 400 ps (322.9, 322.0), skew 120 ps (87.1, 85.3)
    * - ``rpt_clk``
      - 1.250 ns
      - 10 ns
      - report port, pacing, FIFO words and write pointer
-     - insertion 250 ps, skew 80 ps
+     - insertion 250 ps (100.7, 102.3), skew 80 ps (5.7, 5.7)
    * - ``reg_clk``
      - 10.0 ns
      - 10 ns
      - register handshake, reg side
-     - insertion 250 ps, skew 80 ps
+     - insertion 250 ps (83.1, 83.5), skew 80 ps (6.0, 5.7)
 
 ``core_clk`` has a setup uncertainty of 30 ps and a hold uncertainty of 8 ps, and the same figures apply
-to the other clocks. The chip's clock source latency is not part of the block's budgets, since the port
+to the other clocks. The tree figures are those of the own clock tree report on each final database with
+its flow SPEF. The tree is frozen in revision B, whose whole reroute moved the sample input registers
+from 17.6 to 19.0 ps off core_clk's mean arrival at SS and the worst clock-pin slew at TT from 50.1 to
+49.1 ps. The chip's clock source latency is not part of the block's budgets, since the port
 budgets count from the block's own mean clock arrival (Port budgets).
 
 Resets
@@ -280,6 +283,29 @@ In shift every clock runs at 10 ns and the resets are held high. The flow holds 
 ``dac_*`` ports to revision B's budgets from the first placement, so that the ECO need not touch the
 frozen clock tree.
 
+Worst slack of each port group at SS in func mode, from sign-off's endpoint tables
+(``scripts/port_group_slack.py``), against each revision's own budgets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Ports
+     - Revision A (r5), setup / hold
+     - Revision B (r5b), setup / hold
+   * - ``mod_valid``, ``mod_data``
+     - +145.9 / +74.2 ps
+     - +45.9 / +76.6 ps
+   * - ``dac_valid``, ``dac_data``
+     - +373.7 / +111.6 ps
+     - +293.5 / +113.5 ps
+   * - ``rpt_valid``, ``rpt_data``, ``rpt_rst_n``
+     - +179.7 / +59.2 ps
+     - +179.7 / +57.7 ps
+   * - ``rpt_ready``
+     - +462.7 / +146.3 ps
+     - +467.6 / +142.7 ps
+
 Modes and scan
 --------------
 
@@ -362,26 +388,30 @@ simulation, so clock gating counts and glitch power does not. The memories have 
 only, so every figure that includes them is an estimate.
 
 Run r1 predates the current grid and the full-load window of sign-off, and its figures are given for
-orientation. Revision A's figures come from run r5, its signed-off database (r3's are kept for
-comparison). Revision B has not been routed, so it has no figures yet.
+orientation. Revision A's figures come from run r5 and revision B's from run r5b, their signed-off
+databases (r3's are kept for comparison). Both revisions draw from the same bumps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 16 16 16 16
 
    * - Figure
      - Run r1
      - Run r3
      - Revision A (r5)
+     - Revision B (r5b)
    * - Standard-cell power, sustained window (mW)
      - 40.486
      - 40.257
      - 40.812
+     - 40.824
    * - Standard-cell power, idle window (mW)
      - 1.341
      - 1.341
      - 1.337
+     - 1.351
    * - Idle ratio, at most 15%
+     - 3.3%
      - 3.3%
      - 3.3%
      - 3.3%
@@ -389,17 +419,21 @@ comparison). Revision B has not been routed, so it has no figures yet.
      - 25.85
      - not measured
      - not measured
+     - not measured
    * - Sign-off total, sustained window (mW)
      - 79.38
      - 79.14
      - 79.70
+     - 79.72
    * - of which memories, estimate (mW)
      - 38.80
      - 38.80
      - 38.81
+     - 38.81
    * - Static IR drop, ``VDD`` and ``VSS``, sustained window, at most 2%
      - 7.14%, 8.15%
      - 1.79%, 1.55%
+     - 1.80%, 1.55%
      - 1.80%, 1.55%
 
 Workload windows
@@ -676,8 +710,8 @@ netlist's checksum is changed, and passes only if that file alone fails.
 Limits and open items
 ---------------------
 
-Revision A is signed off (run r5, SIGNOFF PASS). Every open item below stands against revision A, and
-revision B inherits it unless it says otherwise.
+Revision A is signed off on run r5 and revision B on run r5b (SIGNOFF PASS for each). Every open item
+below stands against revision A, and revision B inherits it unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -691,18 +725,23 @@ revision B inherits it unless it says otherwise.
        the pre-route hold margin is now 20 ps, derived from r2's and r3's routed results.
      - run r5, design review P7
    * - Sample input registers
-     - 17.6 ps from core_clk's mean arrival at SS, against the design review's 35 ps and sign-off's
-       50 ps, which leaves room for revision B's reroute of every clock wire.
-     - run r5, own check and sign-off
+     - 17.6 ps from core_clk's mean arrival at SS in revision A and 19.0 ps in revision B after its reroute
+       of every clock wire, against the design review's 35 ps and sign-off's 50 ps.
+     - runs r5 and r5b, own check and sign-off
    * - Revision B
-     - The ECO and its sign-off configuration are written, and were run through the pin move, repair and
-       global route on run r3's database, where 8 hold buffers were added. It has not been run on r5's
-       signed-off database, routed or signed off, so it has no views and no figures.
-     - run r3, ECO steps
+     - Signed off on run r5b. The ECO added 35 hold buffers on sample input paths and changed no other
+       cell (0.045% of the placed cells). Its whole detailed route took 62 minutes at 27.4 GB, and the
+       repair after it found nothing to mend.
+     - run r5b
    * - Hand-off views
-     - Revision A's views are written from run r5's signed-off database and listed in the manifest;
-       ``make handoff_check_bad`` failed on the changed netlist checksum alone.
-     - ``make handoff`` on r5
+     - Revision A's views are written from run r5's database and revision B's from run r5b's, and both
+       are listed in the manifest; ``make handoff_check_bad`` failed on the changed netlist checksum
+       alone.
+     - ``make handoff`` on r5 and r5b
+   * - Release
+     - Release 1.0 is not made: ``make signoff`` has not run from a clean checkout in one piece, and
+       ``signoff run --release`` has not run on either configuration.
+     - \-
    * - Memory models
      - Typical Liberty only, with a 10% derate. Timing and power figures that include the memories are
        estimates, and the GDS references the memories without defining them.

@@ -7,9 +7,10 @@ database that moves the report bus to the west end of the north edge and tighten
 budget to 500 ps and the DAC output budget to 480 ps. Pins, clocks, budgets, supply and scan are given
 in the integration note.
 
-Release 1.0 has not been made. A release needs ``signoff run --release`` to pass on both
-configurations; revision A is signed off, and revision B has not been run on its database. The state of
-each revision follows, with the run that gives each figure.
+Release 1.0 has not been made. Both revisions are signed off, revision A on run r5 and revision B on run
+r5b. A release needs ``make signoff SIGNOFF_FLAGS=--release`` to run from a clean checkout in one piece
+and pass on both configurations, which has not been done. The state of each revision follows, with the
+run that gives each figure.
 
 Revision A
 ----------
@@ -56,16 +57,34 @@ Revision B
    * - Item
      - State
    * - ECO
-     - ``make revb`` (``flow/eco_revb_pins.tcl``, ``flow/eco_revb.tcl``, ``flow/eco_revb_route.tcl``)
+     - ``make revb`` (``flow/eco_revb_pins.tcl``, ``flow/eco_revb.tcl``, ``flow/eco_revb_route.tcl``) on
+       revision A's final database
+   * - Run
+     - r5b, the ECO of commit efc839f on run r5's final database, sign-off recorded in
+       ``runs/signoff.csv`` under molalla_pru_revb
+   * - Sign-off verdict
+     - SIGNOFF PASS, 29 checks passing; ``--release`` not run
+   * - Own checks
+     - scan shift (16 chains), four-state simulation, SLVT share, outline, clock tree and idle power
+       pass; the frozen check fails on both bad copies (a resized clock buffer, a moved pin)
    * - Changed pins
      - the 68 report pins only, on M5 at the north edge from x = 0.252 to 13.116 um
-   * - Run so far
-     - not run on r5's signed-off database. Earlier, pin move, port-path repair and global route on
-       run r3's database: 8 hold buffers added on
-       sample input paths, none resized or moved, of 74,752 cells; at the flow's estimate the sample
-       inputs keep 46.2 ps of setup and 10.1 ps of hold against revision B's budgets, the report inputs
-       363.7 ps and 10.3 ps
-   * - Sign-off
-     - not run; the configuration is ``signoff/molalla_pru_revb.toml``
+   * - Changed cells
+     - 35 hold buffers added, none removed, resized or moved: 0.045% of 77,936 placed cells (at most 2%)
+   * - Setup, func
+     - SS +19.1 ps, TT +183.0 ps, FF +252.2 ps
+   * - Hold, func / shift
+     - SS +32.0 / +23.9 ps, TT +22.6 / +16.0 ps, FF +11.6 / +8.2 ps
+   * - Port groups at SS, setup
+     - sample inputs +45.9 ps at 500 ps, DAC outputs +293.5 ps at 480 ps, report inputs +179.7 ps at
+       560 ps
+   * - Static IR drop at full load
+     - VDD 1.80%, VSS 1.55% at 79.7 mW
+   * - Sample port registers
+     - 19.0 ps from core_clk's mean arrival at SS (revision A 17.6 ps)
+   * - Idle power
+     - 3.3% of full load, 1.351 of 40.824 mW of standard cells at TT, measured as for revision A (same
+       windows, activity from the workload run on revision B's final netlist)
    * - Hand-off views
-     - not written
+     - written from r5b's database by ``make handoff REVISION=B`` and listed in ``handoff/MANIFEST.csv``
+       (run flow_r5/results/asap7/molalla_pru/revb, commit efc839f)

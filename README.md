@@ -17,54 +17,70 @@ corner.
 
 ## Status
 
-Revision A is signed off: `signoff run signoff/molalla_pru.toml -D flow=flow_r5 --record` gave SIGNOFF
-PASS with 28 checks passing (frozen, antenna, rebuilt, levels, faults and record not applicable) on the
-routed database of run r5, recorded in `runs/signoff.csv`. Run r5 is the flow of commit b7bddf6: its
-stages up to global route are byte for byte run r4's (commit 38743b4, whose flow before the route stage
-is the same), and its route stage, fill, final report and GDS ran at b7bddf6 (record
-`runs/r5_closing.rst`). The own checks on the same database (`make own_checks`) pass: scan shift through all 16 chains, four-state
-simulation, SLVT share, outline, clock tree and idle power; each failed on its bad input (the clock tree report's bad copy after
-a fix to its generator, record r5). Revision A's hand-off views were written from it by `make handoff REVISION=A` and
-listed in `handoff/MANIFEST.csv`.
+Both revisions are signed off, and release 1.0 has not been made.
 
-Revision B is written (`make revb`, `signoff/molalla_pru_revb.toml`) but has not been run on r5's
-database, so it is neither routed nor signed off, and release 1.0 has not been made.
+Revision A: `signoff run signoff/molalla_pru.toml -D flow=flow_r5 --record` gave SIGNOFF PASS with 28
+checks passing (frozen, antenna, rebuilt, levels, faults and record not applicable) on the routed
+database of run r5. Run r5 is the flow of commit b7bddf6: its stages up to global route are byte for byte
+run r4's (commit 38743b4, whose flow before the route stage is the same), and its route stage, fill,
+final report and GDS ran at b7bddf6 (record `runs/r5_closing.rst`).
+
+Revision B: `signoff run signoff/molalla_pru_revb.toml -D flow=flow_r5 --record` gave SIGNOFF PASS with
+29 checks passing (antenna, rebuilt, levels, faults and record not applicable) on run r5b, the ECO of
+commit efc839f on r5's final database (record `runs/r5b_revision_b.rst`). The ECO added 35 hold buffers
+and changed no other cell (0.045% of the placed cells, against 2%), and the frozen check found no change
+to the ports, clock tree, logic, outline or pins beyond the report bus.
+
+Both sign-off runs are recorded in `runs/signoff.csv`, under molalla_pru and molalla_pru_revb. The own
+checks (`make own_checks`) pass on both final databases: scan shift through all 16 chains, four-state
+simulation, SLVT share, outline, clock tree and idle power, and each failed on its bad input. The frozen
+check of revision B failed on its two bad copies (`make revb_clock_bad`, `make revb_pin_bad`). The
+hand-off views of both revisions are listed in `handoff/MANIFEST.csv`.
 
 The RTL is frozen at commit 6e5ceeb, the last change under `rtl/`. Later RTL changes need a reason from
 a report, a review or a failing test, named in the commit. The outline is one of the locked limits.
 
-| target | limit | measured | run |
+| target | limit | revision A, run r5 | revision B, run r5b |
 |---|---|---|---|
-| core_clk setup, func | 1.0 ns, 30 ps uncertainty, 5% derates | SS +16.6 ps, TT +280 ps, FF +350 ps | r5 |
-| hold, func | 8 ps uncertainty | SS +28.9 ps, TT +20.1 ps, FF +12.2 ps | r5 |
-| hold, shift | 8 ps uncertainty | SS +25.0 ps, TT +16.1 ps, FF +9.1 ps | r5 |
-| sample port registers | within 50 ps of the mean arrival (35 ps in the design review) | 17.6 ps at SS, 16.9 at TT | r5 |
-| clock-pin slew, TT | at most 60 ps | 50.1 ps | r5 |
-| clock trees, SS | core_clk insertion 400 ps, skew 120 ps | 322.9 ps, 87.1 ps | r5, own script |
-| samples per cycle | 2.0 | 2.0 | r5, bench |
-| sample latency at zero delay | at most 13 cycles, equal for both streams | 11.5 cycles, equal | r5, bench |
-| report to taps in use | at most 14 cycles | 9 (taps) and 11 (matrix) | r5, bench |
-| cells | estimate 48,000 | 72,765 synthesized, 81,679 after routing, 10,161.5 um2 (flow), 10,051 um2 (sign-off) | r5 |
-| outline | 1.6:1, 54%, die at most 24,301 um2 | die 193.968 x 125.280 um (24,300 um2) | r5, own script |
-| SLVT share | at most 25% | 0.13% | r5, own script |
-| static IR drop, full load | 2% per rail | VDD 1.80%, VSS 1.55% at 79.7 mW | r5 |
-| slew, capacitance | Liberty limits | pass | r5 |
-| idle power | at most 15% of full load | 3.3% (1.337 of 40.812 mW of standard cells, TT) | r5, own script |
-| DRC | no marker beyond a stock block's | none | r5 |
-| LVS, routing, equivalence, gate-level bench, crossings | sign-off | pass | r5 |
-| mutants | 85% of all, 70% in control | 28 of 30 (2 survive), 20 of 20 in control | r5 |
-| coverage | 90% lines and branches | pass | r5 |
-| scan shift, four-state simulation | own scripts | pass, 16 chains | r5 |
+| core_clk setup, func | 1.0 ns, 30 ps uncertainty, 5% derates | SS +16.6 ps, TT +280 ps, FF +350 ps | SS +19.1 ps, TT +183 ps, FF +252 ps |
+| hold, func | 8 ps uncertainty | SS +28.9 ps, TT +20.1 ps, FF +12.2 ps | SS +32.0 ps, TT +22.6 ps, FF +11.6 ps |
+| hold, shift | 8 ps uncertainty | SS +25.0 ps, TT +16.1 ps, FF +9.1 ps | SS +23.9 ps, TT +16.0 ps, FF +8.2 ps |
+| sample input, setup at SS | 400 ps (A), 500 ps (B) input delay | +145.9 ps | +45.9 ps |
+| DAC output, setup at SS | 400 ps (A), 480 ps (B) output delay | +373.7 ps | +293.5 ps |
+| report bus, setup at SS | 560 ps input delay, west (A) or north (B) edge | +179.7 ps | +179.7 ps |
+| sample port registers | within 50 ps of the mean arrival (35 ps in the design review) | 17.6 ps at SS | 19.0 ps at SS |
+| clock-pin slew, TT | at most 60 ps | 50.1 ps | 49.1 ps |
+| clock trees, SS | core_clk insertion 400 ps, skew 120 ps | 322.9 ps, 87.1 ps | 322.0 ps, 85.3 ps |
+| changed cells | at most 2% (B) | \- | 0.045% (35 added) |
+| samples per cycle | 2.0 | 2.0 | 2.0 |
+| sample latency at zero delay | at most 13 cycles, equal for both streams | 11.5 cycles, equal | 11.5 cycles, equal |
+| report to taps in use | at most 14 cycles | 9 (taps) and 11 (matrix) | 9 and 11 |
+| cells | estimate 48,000 | 72,765 synthesized, 81,679 after routing, 10,051 um2 (sign-off) | 35 more, 10,054 um2 (sign-off) |
+| outline | 1.6:1, 54%, die at most 24,301 um2 | die 193.968 x 125.280 um (24,300 um2) | the same |
+| SLVT share | at most 25% | 0.13% | 0.13% |
+| static IR drop, full load | 2% per rail | VDD 1.80%, VSS 1.55% at 79.7 mW | VDD 1.80%, VSS 1.55% at 79.7 mW |
+| slew, capacitance | Liberty limits | pass | pass |
+| idle power | at most 15% of full load | 3.3% (1.337 of 40.812 mW, TT) | 3.3% (1.351 of 40.824 mW, TT) |
+| DRC | no marker beyond a stock block's | none | none |
+| LVS, routing, equivalence, gate-level bench, crossings | sign-off | pass | pass |
+| mutants | 85% of all, 70% in control | 28 of 30 (2 survive), 20 of 20 in control | the same |
+| coverage | 90% lines and branches | pass | pass |
+| scan shift, four-state simulation | own scripts | pass, 16 chains | pass, 16 chains |
+
+The slack and drop figures are sign-off's, the clock tree figures the own clock tree report's (sign-off's
+port_skew agrees within 0.1 ps), the idle figures the own idle power script's on the workload run
+simulated on each final netlist. Revision A's figures come from run r5 (the flow of commit b7bddf6) and
+revision B's from run r5b (the ECO of commit efc839f on r5's database).
 
 Open, with the run that shows each:
 
-- Revision B: not run on r5's database, not routed, not signed off; its hand-off views and idle figure
-  wait for it. Its route step now runs the same repair on the routed extraction as revision A's route
-  stage.
-- Release 1.0 and `signoff run --release` on either configuration: not run.
-- `make signoff` has not been run from a clean checkout in one piece. From r4's and r5's stage times the
-  flow to GDS takes about 2 hours 5 minutes on seven threads (route stage 92 minutes with its second
-  detailed route), and a whole sign-off 20 minutes.
+- Release 1.0: `signoff run --release` has not been run on either configuration, and `make signoff` has
+  not been run from a clean checkout in one piece. Revision A's route stage ran on r4's databases up to
+  global route, and revision B's ECO ran its steps one by one on r5's database. From the recorded stage
+  times, the whole target takes about five hours on seven threads: about 2 hours 5 minutes to revision
+  A's GDS (route stage 92 minutes with its second detailed route), 78 minutes for revision B's ECO (its
+  whole detailed route 62 minutes), 18 to 20 minutes for each sign-off run, and about 17 minutes for
+  each revision's own checks.
 - A repair after routing costs a second detailed route of about 28 minutes even inside the route stage's
   own run, since the router assigns every net's tracks again (r4, r5; design review P8). r5's repair was
   one threshold-voltage swap, and the incremental global route took the wires of its three nets, which
