@@ -158,10 +158,21 @@ Own checks and bad copies
 -------------------------
 
 ``make own_checks`` with ``FINAL`` on revision B's results: scan shift (16 chains), four-state
-simulation, SLVT share, outline, clock tree and idle power. The first attempt failed scan shift and
-outline because both read files that only the flow's own variant holds (the chain record written in
-placement, and the synthesized database for the outline's area); the Makefile now passes those from
-revision A's results, since the ECO adds no flip-flop and keeps the outline.
+simulation, SLVT share (0.13%), outline, clock tree and idle power pass, and each failed on its bad input.
+The first attempt failed scan shift, outline and scan shift's bad input, because they read files that
+only the flow's own variant holds (the chain record written in placement, and the synthesized database
+for the outline's area); the Makefile now passes those from revision A's results, since the ECO adds no
+flip-flop and keeps the outline, and the second attempt passed whole.
+
+Idle power on revision B's final database, measured as on revision A's (TT, func, the flow SPEF, the
+workload run simulated on the final netlist, the same windows): sustained window 12,438.5 to 14,587.5
+ns (2,149 cycles), 40.824 mW of standard cells; idle window 14,948.5 to 16,948.5 ns (2,000 cycles),
+1.351 mW; ratio 3.3% against 15% (revision A: 1.337 of 40.812 mW, 3.3%).
+
+``make handoff REVISION=B`` wrote revision B's views and added their rows to ``handoff/MANIFEST.csv``
+(run flow_r5/results/asap7/molalla_pru/revb, commit efc839f). ``make handoff_check REVISION=B`` wrote them
+again and every file matched its row, and ``make handoff_check_bad REVISION=B`` failed on the changed
+netlist checksum alone.
 
 ``make revb_clock_bad`` and ``make revb_pin_bad`` on this database: the frozen check failed on each copy
 as it must.
