@@ -739,8 +739,8 @@ below stands against revision A, and revision B inherits it unless it says other
        alone.
      - ``make handoff`` on r5 and r5b
    * - Release
-     - Release 1.0 is not made: ``make signoff`` has not run from a clean checkout in one piece, and
-       ``signoff run --release`` has not run on either configuration.
+     - Release 1.0 is not made: ``make signoff`` has not run from a clean checkout in one piece.
+       ``signoff run --release`` passes on both signed-off databases when run on its own.
      - \-
    * - Memory models
      - Typical Liberty only, with a 10% derate. Timing and power figures that include the memories are

@@ -9,7 +9,9 @@ in the integration note.
 
 Release 1.0 has not been made. Both revisions are signed off, revision A on run r5 and revision B on run
 r5b. A release needs ``make signoff SIGNOFF_FLAGS=--release`` to run from a clean checkout in one piece
-and pass on both configurations, which has not been done. The state of each revision follows, with the
+and pass on both configurations, which has not been done. ``signoff run --release`` passes on both
+signed-off databases when run on its own (run record m1), and a clean checkout rebuilt revision A's
+databases equal to r5's up to its views (run m1, stopped there). The state of each revision follows, with the
 run that gives each figure.
 
 Revision A
@@ -25,7 +27,7 @@ Revision A
      - r5, the flow of commit b7bddf6 (stages up to global route from r4, commit 38743b4, the same
        scripts), sign-off recorded in ``runs/signoff.csv``
    * - Sign-off verdict
-     - SIGNOFF PASS, 28 checks passing; ``--release`` not run
+     - SIGNOFF PASS, 28 checks passing; with ``--release`` on the same database, 29 passing
    * - Own checks
      - scan shift (16 chains), four-state simulation, SLVT share (0.13%), outline, clock tree and idle
        power pass
@@ -63,7 +65,7 @@ Revision B
      - r5b, the ECO of commit efc839f on run r5's final database, sign-off recorded in
        ``runs/signoff.csv`` under molalla_pru_revb
    * - Sign-off verdict
-     - SIGNOFF PASS, 29 checks passing; ``--release`` not run
+     - SIGNOFF PASS, 29 checks passing; with ``--release`` on the same database, 30 passing
    * - Own checks
      - scan shift (16 chains), four-state simulation, SLVT share, outline, clock tree and idle power
        pass; the frozen check fails on both bad copies (a resized clock buffer, a moved pin)

@@ -12,19 +12,19 @@ route.
 Steps
 -----
 
-==================  ==========  ===========  ==================================================================
-Step                Wall time   Peak memory  Result
-==================  ==========  ===========  ==================================================================
-pins (5_0_pins)     1 min 24 s  2.1 GB       68 report pins on the north edge, report nets joined again
-repair, global      2 min 15 s  2.4 GB       175 port-path cells open to repair, 35 hold buffers added, 70
-route (5_1_grt)                              nets routed again; overflow 0
-route (5_2_route)   67 min 54 s 27.4 GB      every signal wire taken out and routed again; detailed_route
-                                             3,715 s, markers per pass 21,526, 2,762, 1,844, 60, 10, 9, 6,
-                                             6, 0; antenna check clean; route repair found no hold or setup
-                                             miss, so no cell changed and no second detailed route ran
-final report, GDS   6 min 22 s  3.4 GB       6_final.odb, .v, .spef, .gds
-whole ECO           77 min 55 s
-==================  ==========  ===========  ==================================================================
+===================  ============  ===========  ==================================================================
+Step                 Wall time     Peak memory  Result
+===================  ============  ===========  ==================================================================
+pins (5_0_pins)      1 min 24 s    2.1 GB       68 report pins on the north edge, report nets joined again
+repair, global       2 min 15 s    2.4 GB       175 port-path cells open to repair, 35 hold buffers added, 70
+route (5_1_grt)                                 nets routed again; overflow 0
+route (5_2_route)    67 min 54 s   27.4 GB      every signal wire taken out and routed again; detailed_route
+                                                3,715 s, markers per pass 21,526, 2,762, 1,844, 60, 10, 9, 6,
+                                                6, 0; antenna check clean; route repair found no hold or setup
+                                                miss, so no cell changed and no second detailed route ran
+final report, GDS    6 min 22 s    3.4 GB       6_final.odb, .v, .spef, .gds
+whole ECO            77 min 55 s
+===================  ============  ===========  ==================================================================
 
 The route repair's lines (flow extraction, worst slack in ps, the same before and after the repair):
 
@@ -41,14 +41,14 @@ The route repair's lines (flow extraction, worst slack in ps, the same before an
 
 Port paths at the flow's global-route estimate, slow corner, in ps (``report_port_slack`` of the ECO):
 
-===============  ==================  ==================
-Group            after the pin move  after the repair
-===============  ==================  ==================
-sample input     max 31.2, min 15.4  max 31.2, min 20.0
-sample output    max 285.8, min 57.6 the same
-report input     max 363.5, min 20.2 the same
-report output    max 454.7, min 75.9 the same
-===============  ==================  ==================
+===============  ====================  ====================
+Group            after the pin move    after the repair
+===============  ====================  ====================
+sample input     max 31.2, min 15.4    max 31.2, min 20.0
+sample output    max 285.8, min 57.6   the same
+report input     max 363.5, min 20.2   the same
+report output    max 454.7, min 75.9   the same
+===============  ====================  ====================
 
 Sign-off
 --------
@@ -189,4 +189,4 @@ What was not run
 ----------------
 
 - ``make revb`` as one target from a clean checkout; its steps ran as listed above on r5's databases.
-- ``signoff run --release`` on this database.
+- ``signoff run --release`` on this database ran afterwards and passed (run record m1).

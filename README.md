@@ -74,13 +74,15 @@ revision B's from run r5b (the ECO of commit efc839f on r5's database).
 
 Open, with the run that shows each:
 
-- Release 1.0: `signoff run --release` has not been run on either configuration, and `make signoff` has
-  not been run from a clean checkout in one piece. Revision A's route stage ran on r4's databases up to
-  global route, and revision B's ECO ran its steps one by one on r5's database. From the recorded stage
-  times, the whole target takes about five hours on seven threads: about 2 hours 5 minutes to revision
-  A's GDS (route stage 92 minutes with its second detailed route), 78 minutes for revision B's ECO (its
-  whole detailed route 62 minutes), 18 to 20 minutes for each sign-off run, and about 17 minutes for
-  each revision's own checks.
+- Release 1.0 is not made: `make signoff` has not been run from a clean checkout in one piece. Run m1
+  (record `runs/m1_make_signoff.rst`) ran it from a clean checkout of commit b0c8db5 up to revision A's
+  views and was then stopped, and every revision A database that it wrote equals r5's (the global-route
+  database aside, whose difference does not reach the layout). From the recorded stage times the whole
+  target takes about five hours on seven threads: about 2 hours 5 minutes to revision A's GDS on a quiet
+  machine, 78 minutes for revision B's ECO, 18 to 20 minutes for each sign-off run and about 17 minutes
+  for each revision's own checks. `signoff run --release` passed on both signed-off databases when run on
+  its own (r5: SIGNOFF PASS, 29 checks; r5b: SIGNOFF PASS, 30 checks; record compared with
+  `runs/signoff.csv` in both), but not yet as part of that one run.
 - A repair after routing costs a second detailed route of about 28 minutes even inside the route stage's
   own run, since the router assigns every net's tracks again (r4, r5; design review P8). r5's repair was
   one threshold-voltage swap, and the incremental global route took the wires of its three nets, which
@@ -148,6 +150,8 @@ minutes on seven threads.
     make handoff        hand-off views of one revision (REVISION=A or B) and their manifest
     make handoff_check  the views written again and compared with handoff/MANIFEST.csv
     make signoff        all of the above for both revisions, both sign-off runs and the own checks
+                        (SIGNOFF_FLAGS=--release applies the release bars; each step's start, wall
+                        time and peak memory go to build/flow/steps.csv)
     make own_checks     the own checks on the final database, and each on its bad input
     make check          placement checks
     make floorplan_check   floorplan and scan targets
