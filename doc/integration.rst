@@ -710,8 +710,9 @@ netlist's checksum is changed, and passes only if that file alone fails.
 Limits and open items
 ---------------------
 
-Revision A is signed off on run r5 and revision B on run r5b (SIGNOFF PASS for each). Every open item
-below stands against revision A, and revision B inherits it unless it says otherwise.
+Revision A is signed off on run r5 and revision B on run r5b (SIGNOFF PASS for each), and release run m2
+rebuilt both from commit 46315bb with the same figures and SIGNOFF PASS with the release bars. Every open
+item below stands against revision A, and revision B inherits it unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -734,14 +735,16 @@ below stands against revision A, and revision B inherits it unless it says other
        repair after it found nothing to mend.
      - run r5b
    * - Hand-off views
-     - Revision A's views are written from run r5's database and revision B's from run r5b's, and both
-       are listed in the manifest; ``make handoff_check_bad`` failed on the changed netlist checksum
-       alone.
-     - ``make handoff`` on r5 and r5b
+     - Both revisions' views are written by release run m2 (commit 46315bb) and listed in the manifest,
+       and ``make handoff_check`` matched every file of both. Its netlists, layouts and parasitics are
+       those of r5 and r5b; its database views carry another numbering of one cell class's access points
+       (the router's pin access depends on its threads), so a rebuild from a clean checkout may give
+       another checksum for the database view.
+     - release run m2
    * - Release
-     - Release 1.0 is not made: ``make signoff`` has not run from a clean checkout in one piece.
-       ``signoff run --release`` passes on both signed-off databases when run on its own.
-     - \-
+     - Release 1.0 is commit 46315bb: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout gave
+       SIGNOFF PASS with the release bars on both revisions (release notes).
+     - release run m2
    * - Memory models
      - Typical Liberty only, with a 10% derate. Timing and power figures that include the memories are
        estimates, and the GDS references the memories without defining them.

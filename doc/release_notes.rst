@@ -7,12 +7,78 @@ database that moves the report bus to the west end of the north edge and tighten
 budget to 500 ps and the DAC output budget to 480 ps. Pins, clocks, budgets, supply and scan are given
 in the integration note.
 
-Release 1.0 has not been made. Both revisions are signed off, revision A on run r5 and revision B on run
-r5b. A release needs ``make signoff SIGNOFF_FLAGS=--release`` to run from a clean checkout in one piece
-and pass on both configurations, which has not been done. ``signoff run --release`` passes on both
-signed-off databases when run on its own (run record m1), and a clean checkout rebuilt revision A's
-databases equal to r5's up to its views (run m1, stopped there). The state of each revision follows, with the
-run that gives each figure.
+Release 1.0 is commit 46315bb. ``make signoff SIGNOFF_FLAGS=--release``, run once from a clean checkout
+of that commit with an empty work folder (run m2, record ``runs/m2_release.rst``), rebuilt both revisions
+from the committed files and gave SIGNOFF PASS with the release bars on both: revision A with 29 checks passing and
+revision B with 30. The own checks passed on both final databases, and each failed on its bad input.
+Every database, netlist and GDS of the run is byte for byte that of the signed-off runs, r5 for
+revision A and r5b for revision B, apart from the differences listed in the record, none of which
+reaches the layout, and every sign-off figure equals the recorded one. The figures below are therefore
+both those of the release run and of r5 and r5b.
+
+Release run
+-----------
+
+Run m2 (record ``runs/m2_release.rst``) ran from 2026-12-26 21:20 to 2026-12-27 03:43 UTC on a fresh clone of
+46315bb with an empty work folder, seven threads, 6 h 22 min 41 s in all, and ended with exit status 0.
+Its steps, wall time and peak memory: synth 4 min 19 s (0.9 GB), floorplan 2 min 49 s, place 12 min
+10 s, cts 6 min 50 s, route 109 min 28 s (29.3 GB), final 6 min 45 s, views 3 min 48 s, revision B's
+pins 1 min 36 s, repair and global route 2 min 33 s, route 85 min 11 s (27.5 GB) and final 7 min 56 s,
+revision A's sign-off 24 min 49 s (10.7 GB) and own checks 32 min 2 s, revision B's sign-off 23 min 34 s
+and own checks 34 min 26 s, and the hand-offs 12 min 21 s and 12 min 4 s.
+
+Its netlists, DEFs, GDS (dates zeroed) and SPEFs (without ``*DATE``) are those of r5 and r5b byte for
+byte. Its databases from global route on differ (by 32 bytes of length at global route, in a few hundred
+bytes of the same size after it), because the router's pin
+access, which runs on seven threads, numbers the access points of one cell class in an order that
+changes between runs; the points and the layout are the same. For the same reason the database views
+in the manifest have other checksums than r5's and r5b's, while the other 26 views match.
+
+Rebuilding the hand-off views
+-----------------------------
+
+On a checkout of the release commit, ``make signoff SIGNOFF_FLAGS=--release`` builds both revisions,
+signs them off and writes both hand-offs into ``handoff/revA`` and ``handoff/revB``, with their rows in
+``handoff/MANIFEST.csv``; it takes about six and a half hours on seven threads. Once the work folder holds both
+final databases, ``make handoff REVISION=A`` and ``make handoff REVISION=B`` write one revision's views
+again, and ``make handoff_check REVISION=A`` (or ``B``) writes them into ``build/handoff_check`` and
+compares each file with its manifest row, in the form named in the row's ``compare`` column. The
+manifest committed with the release names run m2 (``flow/results/asap7/molalla_pru/base`` and
+``.../revb``) and commit 46315bb for every row.
+
+What each view was checked against:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Checked against
+   * - ``molalla_pru.odb.gz``
+     - a copy of the final database that sign-off read (placement, routing, extraction, timing, IR drop
+       and, for revision B, the frozen check against revision A); the manifest compares its bytes
+   * - ``molalla_pru.gds.gz``
+     - a copy of the final stage's GDS, on which sign-off ran its DRC and LVS; the manifest compares it
+       with the date words zeroed
+   * - ``molalla_pru.v.gz``
+     - written from the same final database without physical-only cells; sign-off's equivalence and
+       gate-level bench read the netlist of that database, not this file, and no simulation reads the
+       file itself; the manifest compares its bytes
+   * - ``molalla_pru.lef.gz``
+     - written from the final database by OpenROAD's abstract writer; no check reads the LEF itself;
+       the manifest compares its bytes
+   * - ``molalla_pru_slow.lib.gz``, ``_typical``, ``_fast``
+     - written by OpenSTA from the final database and the SPEF view, one corner a session, func mode;
+       no check compares the models' arcs with sign-off's timing; the manifest compares them with the
+       statements of every group sorted
+   * - ``molalla_pru.spef.gz``
+     - extracted from the final database with the kit's rules and via resistances, as sign-off
+       extracts; it is not compared with sign-off's own extraction; the manifest compares it without its
+       ``*DATE`` line
+   * - ``molalla_pru_MODE_CORNER.sdc.gz``
+     - the constraints of each mode as sign-off reads them at that corner, written by OpenSTA after
+       reading ``constraints/func.sdc`` or ``constraints/shift.sdc``; the manifest compares their
+       commands sorted
 
 Revision A
 ----------
@@ -25,9 +91,11 @@ Revision A
      - State
    * - Closing run
      - r5, the flow of commit b7bddf6 (stages up to global route from r4, commit 38743b4, the same
-       scripts), sign-off recorded in ``runs/signoff.csv``
+       scripts), sign-off recorded in ``runs/signoff.csv``; rebuilt by release run m2 (commit 46315bb)
+       with the same figures
    * - Sign-off verdict
-     - SIGNOFF PASS, 28 checks passing; with ``--release`` on the same database, 29 passing
+     - SIGNOFF PASS, 28 checks passing on r5 (recorded); in release run m2, with ``--release``, SIGNOFF
+       PASS, 29 checks passing (frozen, antenna, rebuilt, levels and faults not applicable)
    * - Own checks
      - scan shift (16 chains), four-state simulation, SLVT share (0.13%), outline, clock tree and idle
        power pass
@@ -46,8 +114,8 @@ Revision A
    * - Die
      - 193.968 x 125.280 um, 81,679 standard cells after routing
    * - Hand-off views
-     - written from r5's database by ``make handoff REVISION=A`` and listed in
-       ``handoff/MANIFEST.csv`` (run flow_r5, commit b7bddf6)
+     - written by release run m2 (``make handoff REVISION=A`` inside ``make signoff``) and listed in
+       ``handoff/MANIFEST.csv`` (run flow/results/asap7/molalla_pru/base, commit 46315bb)
 
 Revision B
 ----------
@@ -63,9 +131,11 @@ Revision B
        revision A's final database
    * - Run
      - r5b, the ECO of commit efc839f on run r5's final database, sign-off recorded in
-       ``runs/signoff.csv`` under molalla_pru_revb
+       ``runs/signoff.csv`` under molalla_pru_revb; rebuilt by release run m2 (commit 46315bb)
+       with the same figures
    * - Sign-off verdict
-     - SIGNOFF PASS, 29 checks passing; with ``--release`` on the same database, 30 passing
+     - SIGNOFF PASS, 29 checks passing on r5b (recorded); in release run m2, with ``--release``,
+       SIGNOFF PASS, 30 checks passing (antenna, rebuilt, levels and faults not applicable)
    * - Own checks
      - scan shift (16 chains), four-state simulation, SLVT share, outline, clock tree and idle power
        pass; the frozen check fails on both bad copies (a resized clock buffer, a moved pin)
@@ -88,5 +158,5 @@ Revision B
      - 3.3% of full load, 1.351 of 40.824 mW of standard cells at TT, measured as for revision A (same
        windows, activity from the workload run on revision B's final netlist)
    * - Hand-off views
-     - written from r5b's database by ``make handoff REVISION=B`` and listed in ``handoff/MANIFEST.csv``
-       (run flow_r5/results/asap7/molalla_pru/revb, commit efc839f)
+     - written by release run m2 (``make handoff REVISION=B`` inside ``make signoff``) and listed in
+       ``handoff/MANIFEST.csv`` (run flow/results/asap7/molalla_pru/revb, commit 46315bb)

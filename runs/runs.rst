@@ -23,14 +23,16 @@ r4     r3's, hold margin 20 ps     GDS, lvs failed        \-         \-         
 r5     r4's, route stage mended    GDS and sign-off       +16.6      0           +9.1  0         0    10,051
 r5b    r5's, revision B ECO        GDS and sign-off       +19.1      0           +8.2  0         0    10,054
 m1     clean checkout, b0c8db5     views of revision A    \-         \-          \-    0         \-   \-
+m2     clean checkout, 46315bb     A and B, sign-off      +16.6      0           +9.1  0         0    10,051
 =====  ==========================  =====================  =========  ==========  ====  ========  ===  ==========
 
 The records: ``s1_first_synthesis.rst``, ``s2_synthesis_settings.rst``, ``p2_full_adder_map.rst``,
 ``p5_placement.rst``, ``r1_first_signoff.rst``, ``a3_route_memory.rst``, ``r2_routed.rst``,
-``r3_closing.rst``, ``r5_closing.rst`` (r4 and r5), ``r5b_revision_b.rst`` (revision B on r5's database), ``m1_make_signoff.rst`` (``make signoff`` from a clean checkout, stopped after revision A's views; its databases equal r5's) and ``g1_full_load_drop.rst``, the last one a study of the supply grid at full load on r1's database. From r1 on, the timing columns are sign-off's, with
+``r3_closing.rst``, ``r5_closing.rst`` (r4 and r5), ``r5b_revision_b.rst`` (revision B on r5's database), ``m1_make_signoff.rst`` (``make signoff`` from a clean checkout, stopped after revision A's views; its databases equal r5's), ``m2_release.rst`` (the release run of release 1.0: ``make signoff`` from a clean checkout of 46315bb, both revisions, sign-off with the release bars and hand-off) and ``g1_full_load_drop.rst``, the last one a study of the supply grid at full load on r1's database. From r1 on, the timing columns are sign-off's, with
 propagated clocks and extracted parasitics: setup at SS in func, hold as the worst of every mode and
 corner (r1's is the shift mode's), and DRC is the sign-off deck's count of markers beyond those of
 stock blocks. Run a3 stopped in detailed routing, and its DRC figure is the router's last count. Run r4's sign-off was stopped once lvs had failed on the router's patches that its route stage dropped; r5 takes r4's databases through global route and runs the route stage again. Run p1 was made on the first netlist to try the floorplan, pin and scan scripts;
 its detailed-placement report gave a core_clk minimum period of 997.7 ps and no failing endpoint, and
 nothing else of it was kept. A run p4 without the full-adder map but with the pre-add still in the
 precoder was stopped when the pre-add moved, and p3 when the floorplan's aspect rule changed.
+Run m2's row gives revision A's figures; its revision B gave r5b's figures, and both equal the signed-off runs' (record ``m2_release.rst``).

@@ -17,7 +17,52 @@ corner.
 
 ## Status
 
-Both revisions are signed off, and release 1.0 has not been made.
+Release 1.0 is made: commit 46315bb, rebuilt from a clean checkout by its release run m2, with SIGNOFF
+PASS and the release bars on both revisions. Both revisions are signed off.
+
+## Release 1.0
+
+Release 1.0 is commit 46315bb. Its release run, m2 (record `runs/m2_release.rst`), is
+`make signoff SIGNOFF_FLAGS=--release` run once from a clean checkout of that commit, with build/ on a new,
+empty folder and seven threads, from 2026-12-26 21:20 to 2026-12-27 03:43 UTC (6 h 22 min 41 s, exit status 0). It rebuilt
+both revisions from the committed files and gave:
+
+- revision A: `signoff run signoff/molalla_pru.toml -D flow=flow --release`: SIGNOFF PASS, 29 checks
+  passing (frozen, antenna, rebuilt, levels and faults not applicable)
+- revision B: `signoff run signoff/molalla_pru_revb.toml -D flow=flow --release`: SIGNOFF PASS, 30 checks passing (antenna, rebuilt, levels and faults not applicable); changed cells 0.045%
+- own checks (`make own_checks`) on both final databases: scan shift, four-state simulation, SLVT share, outline, clock tree and idle power pass on each, and each failed on its bad input
+
+| step | wall time | peak memory | step | wall time | peak memory |
+|---|---|---|---|---|---|
+| synth | 4 min 19 s | 0.9 GB | revb_pins | 1 min 36 s | 2.2 GB |
+| floorplan | 2 min 49 s | 1.2 GB | revb_grt | 2 min 33 s | 2.4 GB |
+| place | 12 min 10 s | 1.8 GB | revb_route | 85 min 11 s | 27.5 GB |
+| cts | 6 min 50 s | 1.9 GB | revb_final | 7 min 56 s | 3.4 GB |
+| route | 109 min 28 s | 29.3 GB | signoff_a | 24 min 49 s | 10.7 GB |
+| final | 6 min 45 s | 3.4 GB | own_checks_a | 32 min 2 s | 2.6 GB |
+| views | 3 min 48 s | 1.5 GB | signoff_b | 23 min 34 s | 10.7 GB |
+| handoff_a | 12 min 21 s | 1.5 GB | own_checks_b | 34 min 26 s | 2.6 GB |
+| handoff_b | 12 min 4 s | 1.5 GB | | | |
+
+Against the signed-off runs, by sha256 (`scripts/compare_runs.py`): every netlist, DEF, GDS (dates
+zeroed) and SPEF (without `*DATE`) of the run is the same as r5's for revision A and r5b's for revision B,
+and so are the databases up to the clock tree. The SDCs hold the same commands with the register file's
+two derates in another order, and the synthesized netlist names the checkout's folder in its `src`
+attributes. The databases from global route on differ (the global-route database is 32 bytes longer, the later
+ones differ in a few hundred bytes of the same size): the router's pin access,
+run on seven threads, numbers the access points of one cell class (OA211x2_ASAP7_75t_SL) in an order
+that changes from run to run, while the points and the layout are the same (`scripts/access_point_dump.py`).
+Every sign-off figure of both runs equals its row in `runs/signoff.csv`, and the port-group slacks equal
+r5's and r5b's, so the figures in the table below are m2's as well as r5's and r5b's. Idle power:
+revision A 3.3% (1.337 of 40.812 mW at TT), revision B 3.3% (1.351 of 40.824 mW).
+
+Closed for both revisions: every sign-off check that applies, in func and shift at SS, TT and FF, with the
+release bars; the own checks, each also failing on its bad input; the hand-off views, listed in
+`handoff/MANIFEST.csv` under run m2 and commit 46315bb and matched by `make handoff_check`. Open, for both
+revisions unless marked: the items in the list below the table, each with its figure and cause.
+`signoff/pending` holds no row.
+
+The signed-off runs whose figures are recorded:
 
 Revision A: `signoff run signoff/molalla_pru.toml -D flow=flow_r5 --record` gave SIGNOFF PASS with 28
 checks passing (frozen, antenna, rebuilt, levels, faults and record not applicable) on the routed
@@ -34,13 +79,13 @@ to the ports, clock tree, logic, outline or pins beyond the report bus.
 Both sign-off runs are recorded in `runs/signoff.csv`, under molalla_pru and molalla_pru_revb. The own
 checks (`make own_checks`) pass on both final databases: scan shift through all 16 chains, four-state
 simulation, SLVT share, outline, clock tree and idle power, and each failed on its bad input. The frozen
-check of revision B failed on its two bad copies (`make revb_clock_bad`, `make revb_pin_bad`). The
-hand-off views of both revisions are listed in `handoff/MANIFEST.csv`.
+check of revision B failed on its two bad copies (`make revb_clock_bad`, `make revb_pin_bad`, on r5b). The
+hand-off views of both revisions are listed in `handoff/MANIFEST.csv`, written by the release run m2.
 
 The RTL is frozen at commit 6e5ceeb, the last change under `rtl/`. Later RTL changes need a reason from
 a report, a review or a failing test, named in the commit. The outline is one of the locked limits.
 
-| target | limit | revision A, run r5 | revision B, run r5b |
+| target | limit | revision A, runs r5 and m2 | revision B, runs r5b and m2 |
 |---|---|---|---|
 | core_clk setup, func | 1.0 ns, 30 ps uncertainty, 5% derates | SS +16.6 ps, TT +280 ps, FF +350 ps | SS +19.1 ps, TT +183 ps, FF +252 ps |
 | hold, func | 8 ps uncertainty | SS +28.9 ps, TT +20.1 ps, FF +12.2 ps | SS +32.0 ps, TT +22.6 ps, FF +11.6 ps |
@@ -70,19 +115,22 @@ a report, a review or a failing test, named in the commit. The outline is one of
 The slack and drop figures are sign-off's, the clock tree figures the own clock tree report's (sign-off's
 port_skew agrees within 0.1 ps), the idle figures the own idle power script's on the workload run
 simulated on each final netlist. Revision A's figures come from run r5 (the flow of commit b7bddf6) and
-revision B's from run r5b (the ECO of commit efc839f on r5's database).
+revision B's from run r5b (the ECO of commit efc839f on r5's database); release run m2 (commit 46315bb)
+gave the same figures for both (record `runs/m2_release.rst`).
 
 Open, with the run that shows each:
 
-- Release 1.0 is not made: `make signoff` has not been run from a clean checkout in one piece. Run m1
-  (record `runs/m1_make_signoff.rst`) ran it from a clean checkout of commit b0c8db5 up to revision A's
-  views and was then stopped, and every revision A database that it wrote equals r5's (the global-route
-  database aside, whose difference does not reach the layout). From the recorded stage times the whole
-  target takes about five hours on seven threads: about 2 hours 5 minutes to revision A's GDS on a quiet
-  machine, 78 minutes for revision B's ECO, 18 to 20 minutes for each sign-off run and about 17 minutes
-  for each revision's own checks. `signoff run --release` passed on both signed-off databases when run on
-  its own (r5: SIGNOFF PASS, 29 checks; r5b: SIGNOFF PASS, 30 checks; record compared with
-  `runs/signoff.csv` in both), but not yet as part of that one run.
+- A full rebuild gives databases (and the hand-off's database view) whose bytes differ from the
+  recorded run's from global route on, in the numbering of one cell class's access points, which
+  depends on the router's threads (release run m2, record `runs/m2_release.rst`; run m1 repeated r5's
+  route and final databases, m2 did not). The layout, netlist, GDS and SPEF are the same. The manifest
+  compares the database view by its bytes, so `make handoff_check` matches it when the views are written
+  again from the same database, but a rebuild from a clean checkout may give another checksum for that
+  one view.
+- The hand-off's Liberty models, netlist and LEF views are checked only against the manifest: no check
+  compares the models' arcs with sign-off's timing or reads those views in a simulation or a top-level
+  run (release notes). The frozen check's failure on its two bad copies was shown on r5b and not run
+  again on m2's databases, since `make signoff` does not include it.
 - A repair after routing costs a second detailed route of about 28 minutes even inside the route stage's
   own run, since the router assigns every net's tracks again (r4, r5; design review P8). r5's repair was
   one threshold-voltage swap, and the incremental global route took the wires of its three nets, which
