@@ -24,6 +24,7 @@ r5     r4's, route stage mended    GDS and sign-off       +16.6      0          
 r5b    r5's, revision B ECO        GDS and sign-off       +19.1      0           +8.2  0         0    10,054
 m1     clean checkout, b0c8db5     views of revision A    \-         \-          \-    0         \-   \-
 m2     clean checkout, 46315bb     A and B, sign-off      +16.6      0           +9.1  0         0    10,051
+b0     rebuild of 52e51ee          GDS (flow)             +11.9      0           +11.8 0         0    10,166
 =====  ==========================  =====================  =========  ==========  ====  ========  ===  ==========
 
 The records: ``s1_first_synthesis.rst``, ``s2_synthesis_settings.rst``, ``p2_full_adder_map.rst``,
@@ -35,4 +36,6 @@ stock blocks. Run a3 stopped in detailed routing, and its DRC figure is the rout
 its detailed-placement report gave a core_clk minimum period of 997.7 ps and no failing endpoint, and
 nothing else of it was kept. A run p4 without the full-adder map but with the pre-add still in the
 precoder was stopped when the pre-add moved, and p3 when the floorplan's aspect rule changed.
-Run m2's row gives revision A's figures; its revision B gave r5b's figures, and both equal the signed-off runs' (record ``m2_release.rst``).
+Run b0's timing is the route stage's own extraction after its repair and its DRC the router's count,
+since it was not signed off; it rebuilt release 1.0 to classify the hold buffers (record
+``b0_hold_breakdown.rst``). Run m2's row gives revision A's figures; its revision B gave r5b's figures, and both equal the signed-off runs' (record ``m2_release.rst``).
