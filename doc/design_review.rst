@@ -6,7 +6,8 @@ Rows R1 to R9 are the faults of the first review and S1 to S5 those of a second.
 architecture changes made since, each reviewed against the case that it answers. Rows V1 to V4 are the
 faults found by a review of those architecture changes. Rows P1 to P6 are the findings of the review of
 the first full pass (run r1), and P7 to P9 findings of the closing runs r3 to r5. Rows G1 to G5 are the faults found by the review of the power analysis
-change, which judges static IR drop at the sustained window and feeds the grid through bumps. Bench runs
+change, which judges static IR drop at the sustained window and feeds the grid through bumps. Rows H1
+to H6 are the faults found by the review of the scan order and hold repair change of release 1.1. Bench runs
 are named as in the specification (Verification).
 
 .. list-table::
@@ -341,3 +342,55 @@ are named as in the specification (Verification).
      - The integration note gives the chip the bump sites and size of G2, and every IR figure in the
        documents names its window and grid.
      - integration note and README, filled from the closing run
+   * - H1
+     - The paths from the chain tails to scan_out exist only in shift, where test_mode opens the output
+       gates, and the repair runs in the flow's func-based constraints. After the new order a tail can be
+       a register whose clock arrives before the mean, so the output's zero minimum delay could leave it
+       short of hold in shift at FF. (The paths from scan_in to the heads are timed in the flow and
+       repaired.)
+     - medium
+     - None in the flow. The Hold repair section states that no repair step sees these paths, and
+       sign-off's shift mode checks them. A miss there is open until a repair in shift constraints is
+       written; release 1.0's chains passed it with +9.1 ps.
+     - sign-off shift hold at FF of the run with the new order
+   * - H2
+     - Removing the buffers that fed only scan inputs, and the jumps between leaves of the new order (up
+       to about 135 um across the die), leave flop outputs driving long scan nets with no buffer, and the
+       repair after the tree does no slew or capacitance repair.
+     - low
+     - The global-route stage's design repair buffers them on the global-route estimate before any
+       timing repair: in attempt h1 it inserted 232 buffers in 111 nets, against 126 in 75 in run b0.
+       A buffer is removed only once its output has no load, and the tail net's buffers go the same way.
+     - attempt h1 global route; sign-off electrical check
+   * - H3
+     - The chain head and tail are registers on port paths, and the depth-first order picks them by
+       name, so either can sit on a gated leaf up to 70 ps from the mean arrival, outside the 50 ps
+       window.
+     - low
+     - None. The scan ports are timed in shift at 10 ns, where sign-off's window is 5% of the period,
+       and the project's 35 ps and 50 ps figures bind the sample ports, whose registers are ungated.
+     - sign-off clocks check (port skew) in shift
+   * - H4
+     - The 10 ps margin of the one-leaf hops has 1.03 ps over the largest drop of 2,737 such endpoints of
+       one run, while the new order has 4,968, placed nearest first. With the same distribution the
+       largest of 4,968 exceeds 8.97 ps with a probability of about 65%.
+     - low
+     - The margin stands; a drop above it is a routed slack under 5 ps that the route-stage repair
+       mends, at the cost of a second detailed route. The drop is measured again per class on the
+       routed database of the new order, and the margin is set from that population for the release.
+     - attempt h1 routed, scripts/hold_fix_summary.py
+   * - H5
+     - The plan's first count of hold cells mixed two readings: a need of 30 to 50 ps takes 3 to 4 BUFx2,
+       and with the 28 ps of margin and uncertainty 5 to 6 BUFx2 against 2 to 3 HB4xp67, not 1 to 2.
+       Two HB4xp67 give 74 ps at FF and 142 to 190 ps at SS.
+     - low
+     - The Hold repair section gives the counts with the margin included and says that the repair
+       takes HB4xp67 alone, with some delay beyond the need.
+     - specification, Hold repair
+   * - H6
+     - HB4xp67 is 1.9 to 2.6 times slower at SS than at FF. A repair that weighed setup at FF only
+       could put one on a path with less than 71 to 95 ps of setup slack at SS.
+     - medium if so, not shown to fail
+     - The repair runs with the SS and FF corners loaded and keeps the 15 ps setup margin at SS for each
+       insertion (the flow's CORNERS). The Hold repair section says so.
+     - attempt h1 global route setup estimate, sign-off setup at SS

@@ -620,9 +620,44 @@ The design has full scan in 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`
 one on rpt_clk and one on reg_clk, so no chain mixes clocks. Every flip-flop except those of the reset
 synchronizers is on a chain, and no chain ends on the first stage of a synchronizer. The flow
 replaces the plain flip-flops with scan flip-flops after the floorplan and stitches the chains by
-location after global placement. In the RTL each ``scan_out`` bit is an AND2x2_ASAP7_75t_R of
+location after global placement, the core chains in fourteen upright slices from west to east.
+
+Once the clock trees are built, each chain is ordered again within its own stages, ports and clock. Its
+stages are taken leaf by leaf, the leaves in the depth-first order of their tree with the children of a
+buffer in name order, so that consecutive leaves mostly share their parent buffer. Within a leaf the
+nearest stage comes next. A synchronizer pair stays together with its first stage ahead. A hop between
+two stages on one leaf net then has no clock offset beyond the leaf's own wire, and a hop between
+leaves sees the skew below their common buffer. Buffers that fed only scan inputs are removed. In the RTL each ``scan_out`` bit is an AND2x2_ASAP7_75t_R of
 ``test_mode`` and a chain tail that is tied low until stitching, kept by name in ``scan_port``, so
 ``scan_out`` is low outside test mode. ``scan_in`` is read only by the stitched netlist.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired at FF after the clock tree, on the placement estimate, and again after global route, on
+its estimate, against a margin above the 8 ps uncertainty that depends on the endpoint's class.
+
+=====================================  ======  ================================================
+Endpoint                               Margin  Largest drop from estimate to extraction (b0)
+=====================================  ======  ================================================
+scan input fed from the same leaf net  10 ps   8.97 ps over 2,737 endpoints
+every other endpoint                   20 ps   12.29 ps (scan hops between leaves), 14.5 ps in r3
+=====================================  ======  ================================================
+
+The repair runs twice at each stage, in the flow's constraints, with the SS and FF corners loaded so
+that a hold cell is only inserted where setup at SS keeps its margin. The first pass disables the hold
+and setup checks of the one-leaf scan inputs and repairs every other endpoint to 20 ps. The second pass
+enables them and repairs every endpoint to 10 ps, which the others already meet. Both passes may use
+the kit's hold cells HB1xp67 to HB4xp67 in RVT, which are otherwise barred with the other xp cells. The
+repair takes the one with the most delay for its area, HB4xp67 (37 ps at FF, 71 to 95 ps at SS, 0.102
+um2), so a memory input (50 ps hold time) or a modulator input (minimum delay 0) that needs 50 to 78 ps
+with the margin takes two or three HB4xp67 in place of four to six BUFx2 of 14 ps, at the cost of some
+delay beyond the need. The route stage's repair on the routed extraction, at 5 ps for every endpoint,
+takes what is left.
+
+The flow's constraints time scan_in in func, so the paths from scan_in to the chain heads are repaired
+there. The paths from the chain tails to scan_out exist only in shift, where test_mode opens the
+output gates, and no repair step sees them; sign-off's shift mode checks them.
 
 Idle power
 ----------

@@ -76,6 +76,12 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 # (flow/route_repair.tcl) mends what is left on the routed extraction. The table is in the run
 # record of run r4 (runs/r4_closing.rst).
 export HOLD_SLACK_MARGIN = 20
+# Scan hops between two stages on one leaf net (flow/hold_repair.tcl): over 2,737 such endpoints
+# under 40 ps, the routed slack of run b0 fell by at most 8.97 ps from the global-route estimate
+# (99.9th percentile 7.23 ps), against 12.29 ps for hops between leaves and 8.90 ps for other
+# registers (runs/b0_hold_breakdown.rst). 10 ps covers the largest drop seen.
+export HOLD_SCAN_MARGIN = 10
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 export SETUP_SLACK_MARGIN = 15
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20

@@ -137,6 +137,8 @@ dict for {inst_name pins} $memories {
   puts "$inst_name clocked by clkbuf_memory_$index beside the leaf [$leaf getName]"
   incr index
 }
+
+source [file join [file dirname [info script]] scan_order.tcl]
 global_connect
 detailed_placement
 
@@ -233,7 +235,9 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 # the platform bars every scan flop so that synthesis leaves them alone; the repair may size them
 unset_dont_use [get_lib_cells SDFH*]
-repair_timing_helper
+repair_timing_helper -setup
+source [file join [file dirname [info script]] hold_repair.tcl]
+hold_repair::by_class
 detailed_placement
 check_placement -verbose
 
