@@ -95,6 +95,10 @@ signoff: views revb
 		CHECKS=$(CURDIR)/build/checks/revb
 	$(STEP) handoff_a $(MAKE) --no-print-directory handoff REVISION=A
 	$(STEP) handoff_b $(MAKE) --no-print-directory handoff REVISION=B
+	$(STEP) model_check_a $(MAKE) --no-print-directory model_check model_check_bad REVISION=A
+	$(STEP) lef_check_a $(MAKE) --no-print-directory lef_check lef_check_bad REVISION=A
+	$(STEP) model_check_b $(MAKE) --no-print-directory model_check model_check_bad REVISION=B
+	$(STEP) lef_check_b $(MAKE) --no-print-directory lef_check lef_check_bad REVISION=B
 
 OWN_LOGS ?= $(WORK_HOME)
 
@@ -288,7 +292,7 @@ define write_handoff
 	ls -l $(1)/rev$(REVISION)
 endef
 
-.PHONY: handoff handoff_check handoff_check_bad
+.PHONY: handoff handoff_check handoff_check_bad model_check model_check_bad lef_check lef_check_bad
 
 handoff:
 	$(call write_handoff,$(HANDOFF_DIR))
@@ -311,6 +315,58 @@ handoff_check_bad:
 	cat $(CHECKS)/handoff_bad/check.log
 	grep -q "^FAIL  rev$(REVISION)/molalla_pru.v.gz  sha256 " $(CHECKS)/handoff_bad/check.log
 	test `grep -c "^FAIL  " $(CHECKS)/handoff_bad/check.log` -eq 1
+
+# Own checks of one revision's views against the database that they were written from
+VIEW_CHECKS = $(CHECKS)/views/rev$(REVISION)
+VIEW_OPENROAD = openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
+VIEW_SETTINGS = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(HANDOFF_RESULTS) VIEWS_DIR=$(HANDOFF_DIR)/rev$(REVISION) \
+	SAMPLE_BUDGET_REVISION=$(REVISION)
+
+# each corner's timing model in a wrapper against the block, timed in a session of its own
+model_check:
+	mkdir -p $(VIEW_CHECKS)/model_check
+	status=0; for corner in slow typical fast; do \
+		$(VIEW_SETTINGS) TIMING_CORNER=$$corner REPORT_DIR=$(VIEW_CHECKS)/model_check MODEL_CHECK_SIDE=block \
+			$(VIEW_OPENROAD) scripts/model_check.tcl > $(VIEW_CHECKS)/model_check/block_$$corner.log 2>&1 || \
+			{ grep "^FAIL  " $(VIEW_CHECKS)/model_check/block_$$corner.log || \
+			  echo "FAIL  model check $$corner  block session stopped, see $(VIEW_CHECKS)/model_check/block_$$corner.log"; exit 1; }; \
+		$(VIEW_SETTINGS) TIMING_CORNER=$$corner REPORT_DIR=$(VIEW_CHECKS)/model_check MODEL_CHECK_SIDE=model \
+			$(VIEW_OPENROAD) scripts/model_check.tcl > $(VIEW_CHECKS)/model_check/model_$$corner.log 2>&1 || status=1; \
+		grep -E "^(PASS|FAIL)  " $(VIEW_CHECKS)/model_check/model_$$corner.log; \
+	done; exit $$status
+
+# the slow model with the clock-to-output arc of the block's worst DAC output 20 ps later, which must
+# fail on the sample output group alone
+model_check_bad:
+	rm -rf $(VIEW_CHECKS)/model_check_bad
+	mkdir -p $(VIEW_CHECKS)/model_check_bad
+	$(VIEW_SETTINGS) TIMING_CORNER=slow REPORT_DIR=$(VIEW_CHECKS)/model_check_bad MODEL_CHECK_SIDE=block \
+		$(VIEW_OPENROAD) scripts/model_check.tcl > $(VIEW_CHECKS)/model_check_bad/block_slow.log 2>&1
+	tclsh tests/cases/model_arc_moved.tcl $(HANDOFF_DIR)/rev$(REVISION)/molalla_pru_slow.lib.gz \
+		$(VIEW_CHECKS)/model_check_bad/block_slow.txt "sample output" $(VIEW_CHECKS)/model_check_bad/molalla_pru_slow.lib.gz
+	! $(VIEW_SETTINGS) TIMING_CORNER=slow REPORT_DIR=$(VIEW_CHECKS)/model_check_bad MODEL_CHECK_SIDE=model \
+		MODEL=$(VIEW_CHECKS)/model_check_bad/molalla_pru_slow.lib.gz \
+		$(VIEW_OPENROAD) scripts/model_check.tcl > $(VIEW_CHECKS)/model_check_bad/check.log 2>&1
+	grep -E "^(PASS|FAIL)  " $(VIEW_CHECKS)/model_check_bad/check.log
+	grep -q "^FAIL  sample output setup, slow " $(VIEW_CHECKS)/model_check_bad/check.log
+	test `grep "^FAIL  " $(VIEW_CHECKS)/model_check_bad/check.log | grep -vc "^FAIL  sample output "` -eq 0
+
+# the abstract's size and pins against the die and the block terminals
+lef_check:
+	ODB=$(HANDOFF_RESULTS)/6_final.odb LEF=$(HANDOFF_DIR)/rev$(REVISION)/molalla_pru.lef.gz \
+		REPORT_DIR=$(VIEW_CHECKS)/lef_check $(VIEW_OPENROAD) scripts/lef_check.tcl
+
+# a copy of the abstract with one rectangle of mod_valid moved, which must fail on that pin alone
+lef_check_bad:
+	rm -rf $(VIEW_CHECKS)/lef_check_bad
+	mkdir -p $(VIEW_CHECKS)/lef_check_bad
+	tclsh tests/cases/lef_pin_moved.tcl $(HANDOFF_DIR)/rev$(REVISION)/molalla_pru.lef.gz mod_valid \
+		$(VIEW_CHECKS)/lef_check_bad/molalla_pru.lef.gz
+	! ODB=$(HANDOFF_RESULTS)/6_final.odb LEF=$(VIEW_CHECKS)/lef_check_bad/molalla_pru.lef.gz \
+		REPORT_DIR=$(VIEW_CHECKS)/lef_check_bad $(VIEW_OPENROAD) scripts/lef_check.tcl > $(VIEW_CHECKS)/lef_check_bad/check.log
+	cat $(VIEW_CHECKS)/lef_check_bad/check.log
+	grep -q "^FAIL  pin mod_valid " $(VIEW_CHECKS)/lef_check_bad/check.log
+	test `grep -c "^FAIL  pin " $(VIEW_CHECKS)/lef_check_bad/check.log` -eq 1
 
 # Revision B: an ECO on revision A's final database, written as the flow variant revb of the same
 # work folder, so that the flow's own final report and GDS steps finish it

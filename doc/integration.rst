@@ -339,6 +339,17 @@ run's ``scan_chains.txt`` report.
      - 88
      -
 
+A chip-level shift analysis of this netlist with the kit's stock Liberty leaves most registers unclocked.
+The clock arc from ``CLK`` to ``GCLK`` of the ICGx1 cell has a rising part without a condition and two
+falling parts with ``when`` conditions, one of them ``(ENA) + (!ENA * SE)``. That condition holds while
+``scan_en`` keeps the test enable at 1, and OpenSTA then disables the unconditional arc of the same pins,
+so the five clock gates pass only the falling edge of their clock. Timed at SS on the final database
+with ``constraints/shift.sdc`` and ``SIGNOFF_MODE=shift``, the rising edge reaches 549 of the 6,213
+flip-flop clock pins, the ungated ones, and OpenSTA reports 11,154 unconstrained endpoints. With that
+``when`` line removed from a copy of the Liberty, as sign-off does, it reaches all 6,213 and no endpoint
+is unconstrained. The counts are the clock pins of ``all_registers`` without the memories whose
+``arrival_max_rise`` is finite, and the endpoints are those of ``check_setup -unconstrained_endpoints``.
+
 Power grid and supply
 ---------------------
 
@@ -706,6 +717,143 @@ are compared in a canonical form, uncompressed:
 
 ``make handoff_check_bad REVISION=A`` compares ``handoff/revA`` with a copy of the manifest in which the
 netlist's checksum is changed, and passes only if that file alone fails.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make lef_check`` and ``make model_check`` compare the views of one revision with the final database
+that they were written from. They take ``REVISION``, ``HANDOFF_DIR`` and the database folder as
+``make handoff`` does, and ``make signoff`` runs both for each revision after its hand-off, each followed
+by its bad input.
+
+``make lef_check`` reads the compressed abstract as text and the database with OpenROAD. The macro's
+``SIZE`` must equal the die, and each pin must have a block terminal of the same name and direction whose
+pin boxes are exactly the pin's rectangles on the same layers, counted from the die's lower left corner.
+A pin on one side only fails. Revision A's abstract holds 349 pins with 418 rectangles (230 on M4, 117 on
+M5 and 71 on M9 for ``VDD`` and ``VSS``), all equal to the database. ``make lef_check_bad`` moves one
+rectangle of ``mod_valid`` by 0.144 um in a copy of the abstract and must fail on that pin alone.
+
+``make model_check`` places each corner's timing model in a wrapper, ``molalla_pru_wrapper``, whose ports
+carry the block's port names and connect straight to the model's pins. The wrapper is linked with the
+technology LEF and the hand-off abstract, and is timed in the boundary commands of that corner's func SDC:
+clocks, uncertainty, port delays, case analysis, exceptions between ports and clocks, and loads. The block
+is timed at the same corner in an OpenROAD session of its own, from the final database and the hand-off
+SPEF, with ``constraints/func.sdc`` in sign-off's func mode, the revision's budgets and propagated clocks.
+Both sides must have the same ports, and the worst setup and hold slack of each port group must agree
+within 10 ps. The groups are those of ``scripts/port_group_slack.py`` without the reset pins.
+
+The model is written by OpenSTA's ``write_timing_model``, and what it holds decides how the two sides are
+compared:
+
+- The command sets the SDC's derates, port delays, port loads and clock source latencies aside while it
+  times the arcs, and the view script writes the model without port drivers. The arcs are therefore
+  nominal and start from ideal ports, so the block is timed without derates and drivers as well, and the
+  wrapper leaves both out. A chip's derates apply to the model's delay arcs but not to its setup and hold
+  arcs. At SS, sign-off's derates and BUFx4 drivers leave the sample inputs 145.9 ps of setup slack
+  against the model's 200.8 ps, and at FF 16.5 ps of hold slack against the model's 33.7 ps.
+- The setup and hold arcs of an input include the capture clock's insertion delay, and the clock-to-output
+  arc of an output the launch clock's. The model's clock pins also carry the insertion delay as
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which OpenSTA does not add to a path, so a
+  chip must not give the model's clock pins the block's tree latency again.
+- The SDC counts each port budget from the register nearest the mean clock arrival (``-reference_pin``),
+  with its late arrival for a maximum delay and its early arrival for a minimum delay. The model's arcs
+  count from its clock pins and the wrapper has no registers, so each such delay is given as a number, the
+  budget plus the reference's arrival for an input and less it for an output. The arrival is measured in
+  the block's session at the same corner, and both sides then count the budgets from the same instant.
+  The mean arrivals below, without port drivers, are the offsets for a chip that times the model against
+  the budgets.
+- The clock-to-output arcs are built from the late arrival only. The model holds setup and hold arcs for
+  the inputs at every corner, FF included, but no early clock-to-output delay, so a hold check at an
+  output uses the late arrival. The check compares the model's output hold with the block's hold taken at
+  the late arrival. At FF the model overstates hold at the outputs by the spread between early and late
+  launch: 6.1 ps on ``dac_data[30]``, 7.8 ps on ``rpt_ready`` and 4.7 ps on ``reg_ack``.
+- The reset pins are bounded at 500 ps with ``-ignore_clock_latency``, while their setup arcs subtract
+  the capture clock's insertion delay. The model overstates their slack by that delay, 83.0 ps at SS
+  and 50.8 ps at FF on ``core_rst_n``. The check reports them without comparing them, and the reset pins
+  rest on the block's own sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Mean clock arrival, revision A
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 248.5 ps
+     - 187.1 ps
+     - 152.5 ps
+   * - ``rpt_clk``
+     - 86.3 ps
+     - 64.8 ps
+     - 52.7 ps
+   * - ``reg_clk``
+     - 64.3 ps
+     - 49.3 ps
+     - 40.8 ps
+
+The tolerance follows from the one respect in which the two sides still differ. With both timed at the
+same conditions, an input's setup and hold arcs give the block's figures to 0.01 ps. A clock-to-output
+arc, however, gives the port driver's delay for the external load lumped at the driver, while the block
+places the 10 fF behind the wire from the driver to the pin. In the Elmore approximation the two differ
+by at most the wire's resistance times the load. The largest resistance between an output's driver and
+its pin in revision A's SPEF is 0.98 kohm (``reg_rdata[3]``), which gives 9.8 ps at every corner, since
+the kit's extraction has one RC corner. The tolerance is therefore 10 ps, half the shift of the bad input.
+``make model_check_bad`` copies the slow model with the clock-to-output arc of the block's worst DAC
+output moved 20 ps later, and must fail on the sample output group alone.
+
+Release 1.0's models fail the check on the three output groups. Its view script read the SPEF before
+the SDC, so the reduced port networks already held the SDC's 10 fF load when ``write_timing_model`` set
+the loads aside, and each clock-to-output table added the load a second time. Those models' output
+delays are 33 ps late at SS and 14 ps late at FF, so a chip that times hold against them sees that much
+more slack at the block's outputs than there is. The view script now reads the SPEF after the SDC, and
+its models pass, with every output group within 2.4 ps and every single output within 3.5 ps
+(``dac_data[42]`` at SS). The figures in this subsection are those of run b0's database, whose views
+were written both ways; the table below gives the models written the old way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 17 17 18
+
+   * - Ports, revision A
+     - Block at SS, setup / hold
+     - Model less block, SS
+     - TT
+     - FF
+   * - ``mod_valid``, ``mod_data``
+     - +200.8 / +104.4 ps
+     - 0.0 / 0.0 ps
+     - 0.0 / 0.0 ps
+     - 0.0 / 0.0 ps
+   * - ``dac_valid``, ``dac_data``
+     - +386.0 / +126.5 ps
+     - -33.4 / +27.8 ps
+     - -20.7 / +18.5 ps
+     - -14.1 / +13.5 ps
+   * - ``rpt_valid``, ``rpt_data``
+     - +228.2 / +59.0 ps
+     - 0.0 / 0.0 ps
+     - 0.0 / 0.0 ps
+     - 0.0 / 0.0 ps
+   * - ``rpt_ready``
+     - +472.1 / +171.0 ps
+     - -32.3 / +24.8 ps
+     - -20.0 / +16.8 ps
+     - -13.4 / +11.9 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - +4816.9 / +48.8 ps
+     - 0.0 / 0.0 ps
+     - 0.0 / 0.0 ps
+     - 0.0 / 0.0 ps
+   * - ``reg_ack``, ``reg_rdata``
+     - +4750.9 / +144.8 ps
+     - -32.9 / +25.4 ps
+     - -20.5 / +17.0 ps
+     - -13.8 / +12.2 ps
+
+The block's figures are nominal and without port drivers, and its hold at the outputs is taken at the late
+arrival.
 
 Limits and open items
 ---------------------

@@ -69,8 +69,11 @@ What each view was checked against:
        the manifest compares its bytes
    * - ``molalla_pru_slow.lib.gz``, ``_typical``, ``_fast``
      - written by OpenSTA from the final database and the SPEF view, one corner a session, func mode;
-       no check compares the models' arcs with sign-off's timing; the manifest compares them with the
-       statements of every group sorted
+       the manifest compares them with the statements of every group sorted. No check compared the
+       arcs with the block's timing at the release. The own check added since (``make model_check``)
+       shows that every output's clock-to-output arc of these models is late by 33 ps at SS, 20 ps at
+       TT and 14 ps at FF, because the SPEF was read before the SDC and the 10 fF port load counted
+       twice (Known problems)
    * - ``molalla_pru.spef.gz``
      - extracted from the final database with the kit's rules and via resistances, as sign-off
        extracts; it is not compared with sign-off's own extraction; the manifest compares it without its
@@ -79,6 +82,15 @@ What each view was checked against:
      - the constraints of each mode as sign-off reads them at that corner, written by OpenSTA after
        reading ``constraints/func.sdc`` or ``constraints/shift.sdc``; the manifest compares their
        commands sorted
+
+Known problems
+--------------
+
+The Liberty models of both revisions overstate every output's clock-to-output delay by 33 ps at SS,
+20 ps at TT and 14 ps at FF. A chip that times setup against them is pessimistic by that much, and one
+that times hold at the block's outputs is optimistic by up to 14 ps at FF. Setup and hold of the inputs
+are exact. Models written by the view script of a later commit, which reads the SPEF after the SDC,
+agree with the block within 2.4 ps per port group (integration note, Checks of the views).
 
 Revision A
 ----------

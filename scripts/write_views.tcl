@@ -57,7 +57,6 @@ if { $corner eq "slow" } {
 } elseif { ![file readable $views/molalla_pru.spef] } {
   error "the slow corner's session writes molalla_pru.spef first"
 }
-read_spef $views/molalla_pru.spef
 
 # The model's arcs leave the port drivers out, since the chip's own drivers are timed at the top.
 if { ![info exists ::env(SAMPLE_BUDGET_REVISION)] } {
@@ -69,5 +68,10 @@ set ::env(VIEW_MODEL) 1
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+
+# The parasitics come after the constraints. Read before them, the port nets were reduced with the
+# SDC's 10 fF load on them, and the model's clock-to-output tables, which add the load themselves,
+# counted it twice (33 ps late at SS in release 1.0's models).
+read_spef $views/molalla_pru.spef
 
 write_timing_model -library_name molalla_pru_$corner $views/molalla_pru_$corner.lib

@@ -17,8 +17,17 @@ corner.
 
 ## Status
 
-Release 1.0 is made: commit 46315bb, rebuilt from a clean checkout by its release run m2, with SIGNOFF
-PASS and the release bars on both revisions. Both revisions are signed off.
+Release 1.0 is made: commit 46315bb (tag `release-1.0`), rebuilt from a clean checkout by its release
+run m2, with SIGNOFF PASS and the release bars on both revisions. Both revisions are signed off, and the
+figures below are release 1.0's.
+
+Release 1.1, which recovers the area of the hold repair, is in progress and not signed off. The chains
+are now ordered along the built clock tree and the hold repair takes a margin per endpoint class and the
+kit's hold cells (specification, Hold repair). Attempt h1 reached global route with 1,052 hold cells
+against release 1.0's 4,358 (the target is at most 2,179) and 107 against 318 um2 (records
+`runs/b0_hold_breakdown.rst`, `runs/h1_hold_repair.rst`). Its detailed route, sign-off, own checks and
+revision B are open. Release 1.0 builds from its own commit: `git checkout release-1.0`, then
+`make signoff` as below.
 
 ## Release 1.0
 
@@ -127,10 +136,15 @@ Open, with the run that shows each:
   compares the database view by its bytes, so `make handoff_check` matches it when the views are written
   again from the same database, but a rebuild from a clean checkout may give another checksum for that
   one view.
-- The hand-off's Liberty models, netlist and LEF views are checked only against the manifest: no check
-  compares the models' arcs with sign-off's timing or reads those views in a simulation or a top-level
-  run (release notes). The frozen check's failure on its two bad copies was shown on r5b and not run
-  again on m2's databases, since `make signoff` does not include it.
+- Release 1.0's Liberty models give every output 33 ps (SS), 20 ps (TT) and 14 ps (FF) more
+  clock-to-output delay than the block has, because the view script read the SPEF before the SDC and
+  the 10 fF port load was counted twice. A chip that times hold against them sees up to 14 ps more hold
+  slack at the block's outputs than there is. The new own check `make model_check` found it (run b0's
+  views), the view script now reads the SPEF after the SDC, and models written so agree with the block
+  within 2.4 ps per port group. The release 1.0 views in the manifest are not rewritten. `make lef_check`
+  matches the abstract with the database. The netlist view is still not read in a simulation or a
+  top-level run. The frozen check's failure on its two bad copies was shown on r5b and not run again on
+  m2's databases, since `make signoff` does not include it.
 - A repair after routing costs a second detailed route of about 28 minutes even inside the route stage's
   own run, since the router assigns every net's tracks again (r4, r5; design review P8). r5's repair was
   one threshold-voltage swap, and the incremental global route took the wires of its three nets, which
@@ -197,6 +211,9 @@ minutes on seven threads.
     make revb           revision B: the ECO on revision A's final database, then its GDS
     make handoff        hand-off views of one revision (REVISION=A or B) and their manifest
     make handoff_check  the views written again and compared with handoff/MANIFEST.csv
+    make model_check    each corner's timing model in a wrapper against the block's own timing,
+                        worst setup and hold per port group within 10 ps (integration note)
+    make lef_check      the abstract's size and every pin rectangle against the final database
     make signoff        all of the above for both revisions, both sign-off runs and the own checks
                         (SIGNOFF_FLAGS=--release applies the release bars; each step's start, wall
                         time and peak memory go to build/flow/steps.csv)
@@ -207,7 +224,9 @@ minutes on seven threads.
 The own checks are `scan_shift` (every chain shifted on the final netlist), `xprop` (Icarus, no unknown
 control output after reset), `vt_share`, `outline`, `clock_tree` (insertion and skew at SS, slew at TT)
 and `idle_power`, and for revision B `revb_clock_bad` and `revb_pin_bad` (a resized clock buffer and
-a moved pin, which its sign-off must fail) and `handoff_check_bad`. Each own check has a target with the
+a moved pin, which its sign-off must fail) and `handoff_check_bad`. `make signoff` ends with
+`model_check` and `lef_check` of each revision, each followed by its bad input (an output arc moved by
+20 ps, a moved pin), which must fail. Each own check has a target with the
 suffix `_bad` that runs it on a broken copy, where it must fail. A miss of an own check that stands in `signoff/pending` is reported as open by `make own_checks`.
 
 `build/` holds every result and is never committed.
