@@ -6,8 +6,8 @@ the chains ordered leaf by leaf once the tree is built (flow/scan_order.tcl, fro
 repair in two passes with 10 ps for scan hops within one leaf and 20 ps for every other endpoint, and the
 kit's HB*xp67 hold cells let into that repair (flow/hold_repair.tcl, after the tree and, through
 flow/grt_pre.tcl, at global route). Nothing before the tree changed, so h1 starts from b0's placement
-(build folder /var/cache/molalla_h1, stages 1 to 3 copied with their dates) and runs the flow of the
-working tree after commit 42d5293 with seven threads.
+(a build folder of its own, stages 1 to 3 copied with their dates) and runs the flow of commit 09ca846
+from the clock tree on, with seven threads.
 
 Clock tree stage
 ----------------
