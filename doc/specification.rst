@@ -637,12 +637,16 @@ Hold repair
 Hold is repaired at FF after the clock tree, on the placement estimate, and again after global route, on
 its estimate, against a margin above the 8 ps uncertainty that depends on the endpoint's class.
 
-=====================================  ======  ================================================
-Endpoint                               Margin  Largest drop from estimate to extraction (b0)
-=====================================  ======  ================================================
-scan input fed from the same leaf net  10 ps   8.97 ps over 2,737 endpoints
-every other endpoint                   20 ps   12.29 ps (scan hops between leaves), 14.5 ps in r3
-=====================================  ======  ================================================
+=====================================  ======  ===================================================
+Endpoint                               Margin  Largest drop from estimate to extraction
+=====================================  ======  ===================================================
+scan input fed from the same leaf net  10 ps   8.42 ps over 2,746 endpoints, 8.97 ps over 2,737
+every other endpoint                   20 ps   14.32 ps (scan hops between leaves), 10.51 ps (memory
+                                               inputs), 10.28 ps (other registers)
+=====================================  ======  ===================================================
+
+The drops are those of endpoints whose global-route estimate is under 40 ps, on release 1.0's routed
+database and on run b0's final one (run record b0).
 
 The repair runs twice at each stage, in the flow's constraints, with the SS and FF corners loaded so
 that a hold cell is only inserted where setup at SS keeps its margin. The first pass disables the hold
