@@ -76,10 +76,11 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 # (flow/route_repair.tcl) mends what is left on the routed extraction. The table is in the run
 # record of run r4 (runs/r4_closing.rst).
 export HOLD_SLACK_MARGIN = 20
-# Scan hops between two stages on one leaf net (flow/hold_repair.tcl): over 2,737 such endpoints
-# under 40 ps, the routed slack of run b0 fell by at most 8.97 ps from the global-route estimate
-# (99.9th percentile 7.23 ps), against 12.29 ps for hops between leaves and 8.90 ps for other
-# registers (runs/b0_hold_breakdown.rst). 10 ps covers the largest drop seen.
+# Scan hops between two stages on one leaf net (flow/hold_repair.tcl). Over such endpoints whose
+# global-route estimate is under 40 ps, the routed slack fell by at most 8.42 ps on release 1.0's
+# database (2,746 endpoints), 8.97 ps on run b0's and 9.35 ps on attempt h1's (4,843), against 14.32 ps
+# for hops between leaves and 10.51 ps for memory inputs (runs/b0_hold_breakdown.rst,
+# runs/h1_hold_repair.rst). 10 ps covers the largest drop seen.
 export HOLD_SCAN_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 export SETUP_SLACK_MARGIN = 15

@@ -21,12 +21,14 @@ Release 1.0 is made: commit 46315bb (tag `release-1.0`), rebuilt from a clean ch
 run m2, with SIGNOFF PASS and the release bars on both revisions. Both revisions are signed off, and the
 figures below are release 1.0's.
 
-Release 1.1, which recovers the area of the hold repair, is in progress and not signed off. The chains
+Release 1.1, which recovers the area of the hold repair, is in progress and not released. The chains
 are now ordered along the built clock tree and the hold repair takes a margin per endpoint class and the
-kit's hold cells (specification, Hold repair). Attempt h1 reached global route with 1,052 hold cells
-against release 1.0's 4,358 (the target is at most 2,179) and 107 against 318 um2 (records
-`runs/b0_hold_breakdown.rst`, `runs/h1_hold_repair.rst`). Its detailed route, sign-off, own checks and
-revision B are open. Release 1.0 builds from its own commit: `git checkout release-1.0`, then
+kit's hold cells (specification, Hold repair). Attempt h1 (the flow of commit 09ca846) has 1,052 hold
+cells against release 1.0's 4,358 (the target is at most 2,179), 78,521 standard cells against 81,679
+and 9,854.7 against 10,051 um2 of cell area, and its revision A gave SIGNOFF PASS (29 checks, without
+the release bars) with setup +14.8 ps at SS and hold +11.4 ps at FF, and passing own checks, idle power
+3.2% (records `runs/b0_hold_breakdown.rst`, `runs/h1_hold_repair.rst`). Revision B on h1, the hand-off
+and the release run are open. Release 1.0 builds from its own commit: `git checkout release-1.0`, then
 `make signoff` as below.
 
 ## Release 1.0
