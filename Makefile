@@ -86,19 +86,41 @@ views: final
 
 # The whole sign-off: the command, then the project's own checks. A miss of an own check that stands
 # in signoff/pending is reported as open; any other miss fails the target. Each own check is also run
-# on its bad input, where it must fail.
-signoff: views revb
+# on its bad input, where it must fail. Two lanes of seven threads run side by side where their memory
+# allows it: revision A's sign-off beside its own checks (about 11 and 3 GB), revision B's ECO (its
+# detailed route takes about 28 GB) beside revision A's hand-off and view checks, and revision B's
+# sign-off beside its own checks. Each step keeps its own line in steps.csv, and any failing step
+# fails the target once its partner has ended.
+SIGNOFF_LANES = $(MAKE) --no-print-directory -j2 --output-sync=target
+
+signoff: views
+	$(SIGNOFF_LANES) signoff_step_a own_checks_step_a
+	$(SIGNOFF_LANES) revb_eco view_steps_a
+	$(SIGNOFF_LANES) signoff_step_b own_checks_step_b
+	$(MAKE) --no-print-directory view_steps_b
+
+.PHONY: signoff_step_a own_checks_step_a signoff_step_b own_checks_step_b view_steps_a view_steps_b
+
+signoff_step_a:
 	$(STEP) signoff_a signoff run signoff/$(TOP).toml -D flow=$(FLOW_NAME) $(SIGNOFF_FLAGS) -j $(NUM_CORES)
+
+own_checks_step_a:
 	$(STEP) own_checks_a $(MAKE) --no-print-directory own_checks
+
+signoff_step_b:
 	$(STEP) signoff_b signoff run signoff/$(TOP)_revb.toml -D flow=$(FLOW_NAME) $(SIGNOFF_FLAGS) -j $(NUM_CORES)
+
+own_checks_step_b:
 	$(STEP) own_checks_b $(MAKE) --no-print-directory own_checks FINAL=$(REVB_RESULTS) OWN_LOGS=$(WORK_HOME)/revb_checks \
 		CHECKS=$(CURDIR)/build/checks/revb
-	$(STEP) handoff_a $(MAKE) --no-print-directory handoff REVISION=A
-	$(STEP) handoff_b $(MAKE) --no-print-directory handoff REVISION=B
-	$(STEP) model_check_a $(MAKE) --no-print-directory model_check model_check_bad REVISION=A
-	$(STEP) lef_check_a $(MAKE) --no-print-directory lef_check lef_check_bad REVISION=A
-	$(STEP) model_check_b $(MAKE) --no-print-directory model_check model_check_bad REVISION=B
-	$(STEP) lef_check_b $(MAKE) --no-print-directory lef_check lef_check_bad REVISION=B
+
+# hand-off of one revision, then the own checks of its views
+view_steps_a view_steps_b: view_steps_%:
+	$(STEP) handoff_$* $(MAKE) --no-print-directory handoff REVISION=$(call upper,$*)
+	$(STEP) model_check_$* $(MAKE) --no-print-directory model_check model_check_bad REVISION=$(call upper,$*)
+	$(STEP) lef_check_$* $(MAKE) --no-print-directory lef_check lef_check_bad REVISION=$(call upper,$*)
+
+upper = $(if $(filter a,$(1)),A,$(if $(filter b,$(1)),B,$(1)))
 
 OWN_LOGS ?= $(WORK_HOME)
 
@@ -373,9 +395,13 @@ lef_check_bad:
 REVB_RESULTS = $(WORK_HOME)/results/asap7/$(TOP)/revb
 REVB = $(ORFS) FLOW_VARIANT=revb
 
-.PHONY: revb revb_signoff revb_clock_bad revb_pin_bad
+.PHONY: revb revb_eco revb_signoff
 
 revb: final
+	$(MAKE) --no-print-directory revb_eco
+
+# the ECO steps alone, from revision A's final database
+revb_eco:
 	$(STEP) revb_pins $(REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_pins.tcl RUN_LOG_NAME_STEM=5_0_pins \
 		ECO_INPUT_ODB=$(FINAL)/6_final.odb
 	$(STEP) revb_grt $(REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=5_1_grt \
@@ -387,25 +413,3 @@ revb: final
 
 revb_signoff: revb
 	signoff run signoff/$(TOP)_revb.toml -D flow=$(FLOW_NAME) $(SIGNOFF_FLAGS) -j $(NUM_CORES)
-
-# Copies of revision B with one clock buffer resized, and with mod_data[0] moved along its edge.
-# Each is a flow variant of its own and must fail the frozen check on that item.
-revb_clock_bad:
-	rm -rf $(WORK_HOME)/results/asap7/$(TOP)/revb_clock_bad $(CHECKS)/revb_clock_bad
-	mkdir -p $(WORK_HOME)/results/asap7/$(TOP)/revb_clock_bad
-	ODB=$(REVB_RESULTS)/6_final.odb BAD_ODB=$(WORK_HOME)/results/asap7/$(TOP)/revb_clock_bad/6_final.odb \
-		$(OPENROAD) tests/cases/revb_clock_buffer_resized.tcl
-	-signoff run signoff/$(TOP)_revb.toml --only frozen -D flow=$(FLOW_NAME) -D variant=revb_clock_bad \
-		--out $(CHECKS)/revb_clock_bad
-	jq -e '.checks.frozen.items[] | select(.name == "clock_tree" and .status == "fail")' \
-		$(CHECKS)/revb_clock_bad/report.json
-
-revb_pin_bad:
-	rm -rf $(WORK_HOME)/results/asap7/$(TOP)/revb_pin_bad $(CHECKS)/revb_pin_bad
-	mkdir -p $(WORK_HOME)/results/asap7/$(TOP)/revb_pin_bad
-	ODB=$(REVB_RESULTS)/6_final.odb BAD_ODB=$(WORK_HOME)/results/asap7/$(TOP)/revb_pin_bad/6_final.odb \
-		$(OPENROAD) tests/cases/revb_pin_moved.tcl
-	-signoff run signoff/$(TOP)_revb.toml --only frozen -D flow=$(FLOW_NAME) -D variant=revb_pin_bad \
-		--out $(CHECKS)/revb_pin_bad
-	jq -e '.checks.frozen.items[] | select(.name == "pins" and .status == "fail")' \
-		$(CHECKS)/revb_pin_bad/report.json

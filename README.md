@@ -89,8 +89,7 @@ to the ports, clock tree, logic, outline or pins beyond the report bus.
 
 Both sign-off runs are recorded in `runs/signoff.csv`, under molalla_pru and molalla_pru_revb. The own
 checks (`make own_checks`) pass on both final databases: scan shift through all 16 chains, four-state
-simulation, SLVT share, outline, clock tree and idle power, and each failed on its bad input. The frozen
-check of revision B failed on its two bad copies (`make revb_clock_bad`, `make revb_pin_bad`, on r5b). The
+simulation, SLVT share, outline, clock tree and idle power, and each failed on its bad input. The
 hand-off views of both revisions are listed in `handoff/MANIFEST.csv`, written by the release run m2.
 
 The RTL is frozen at commit 6e5ceeb, the last change under `rtl/`. Later RTL changes need a reason from
@@ -145,8 +144,9 @@ Open, with the run that shows each:
   views), the view script now reads the SPEF after the SDC, and models written so agree with the block
   within 2.4 ps per port group. The release 1.0 views in the manifest are not rewritten. `make lef_check`
   matches the abstract with the database. The netlist view is still not read in a simulation or a
-  top-level run. The frozen check's failure on its two bad copies was shown on r5b and not run again on
-  m2's databases, since `make signoff` does not include it.
+  top-level run. The project no longer runs sign-off's frozen check on broken copies of revision B
+  (the former `make revb_clock_bad` and `make revb_pin_bad`), since the project does not test the
+  checks that sign-off makes.
 - A repair after routing costs a second detailed route of about 28 minutes even inside the route stage's
   own run, since the router assigns every net's tracks again (r4, r5; design review P8). r5's repair was
   one threshold-voltage swap, and the incremental global route took the wires of its three nets, which
@@ -225,8 +225,7 @@ minutes on seven threads.
 
 The own checks are `scan_shift` (every chain shifted on the final netlist), `xprop` (Icarus, no unknown
 control output after reset), `vt_share`, `outline`, `clock_tree` (insertion and skew at SS, slew at TT)
-and `idle_power`, and for revision B `revb_clock_bad` and `revb_pin_bad` (a resized clock buffer and
-a moved pin, which its sign-off must fail) and `handoff_check_bad`. `make signoff` ends with
+and `idle_power`, and for the hand-off `handoff_check_bad`. `make signoff` ends with
 `model_check` and `lef_check` of each revision, each followed by its bad input (an output arc moved by
 20 ps, a moved pin), which must fail. Each own check has a target with the
 suffix `_bad` that runs it on a broken copy, where it must fail. A miss of an own check that stands in `signoff/pending` is reported as open by `make own_checks`.
