@@ -131,6 +131,92 @@ The largest drop of a hop within one leaf, 9.35 ps, is 0.65 ps under its 10 ps m
 slack of those hops is at least 11.4 ps at FF, because the repair left them well above the margin. The
 shift-mode hold of the chain tails (design review H1) passed with the rest of shift mode.
 
-Not run on h1: revision B and its sign-off, the release bars (``--release``), the hand-off and its checks.
-The figures of release 1.0 are those of runs/signoff.csv and the release run m2; h1's are of this
-sign-off run and of the own checks' reports.
+Revision B on h1
+----------------
+
+Revision B's ECO (``make revb_eco``'s steps: flow/eco_revb_pins.tcl, flow/eco_revb.tcl,
+flow/eco_revb_route.tcl, then the flow's final report and GDS) ran on h1's final database with seven
+threads, from 2026-12-27 17:27 to 18:34 UTC, as in release 1.0. The pins step moved the report bus to
+the north edge; with it, and with the sample ports at revision B's budgets, every port group kept its
+margin, so the repair step opened no path and changed no cell:
+
+.. code-block:: text
+
+   pins moved   sample_in      max     55.1 ps  min     25.8 ps
+   pins moved   report_in      max    362.6 ps  min     20.6 ps
+   clock network held: 698 nets, 1202 cells
+   port paths open to repair: 0 cells, 0 nets
+   cells against revision A: 0 added, 0 resized, 0 moved, 0 removed, of 74391
+   nets routed again after the repair: 0
+
+In release 1.0 (r5b) the same step added 35 hold buffers. The route step routed every net again once
+(22,105, 2,933, 1,827, 53, 8, 7, 7, 1, 1, 1, 1 and 0 markers); on its extraction setup at SS was
++10.4 ps and hold at FF +11.4 ps, so the route repair changed nothing and there was no second detailed
+route. Steps (``steps.csv`` of h1): pins 1 min 9 s (2.1 GB), repair and global route 1 min 12 s (2.4 GB),
+route 59 min 41 s (27.0 GB; release 1.0 in m2: 85 min 11 s, 27.5 GB), final report and GDS 4 min 44 s.
+
+Recorded sign-off runs
+----------------------
+
+Both revisions of h1 were signed off again with ``--record``, which wrote their figures into
+runs/signoff.csv (release 1.0's rows are in that file's history at commit 46315bb):
+
+- revision A: ``signoff run signoff/molalla_pru.toml -D flow=flow_h1 --record``: SIGNOFF PASS, 28 checks
+  passing (frozen, antenna, rebuilt, levels, faults and record not applicable), about 14 min, beside
+  revision B's ECO steps.
+- revision B: ``signoff run signoff/molalla_pru_revb.toml -D flow=flow_h1 --record`` (through
+  ``make signoff_step_b own_checks_step_b``, the two lanes of ``make signoff``): SIGNOFF PASS, 29 checks
+  passing (antenna, rebuilt, levels, faults and record not applicable), 15 min 48 s, 10.6 GB; the frozen
+  check found no change to ports, clock tree, logic, outline or pins beyond the report bus, and 0% of the
+  cells changed. Beside it, ``make own_checks`` on revision B's database took 27 min 25 s (2.6 GB): scan
+  shift through 16 chains, four-state simulation, SLVT share 0.19%, outline, clock tree and idle power
+  pass, and each failed on its bad input.
+
+==============================================  ==========================  ==========================
+Revision B                                      release 1.0 (m2, r5b)       h1
+==============================================  ==========================  ==========================
+cells changed by the ECO                        35 added (0.045%)           none (0%)
+setup, func, SS / TT / FF                       +19.1 / +183 / +252 ps      +10.4 / +195.3 / +261.8 ps
+hold, func, SS / TT / FF                        +32.0 / +22.6 / +11.6 ps    +29.3 / +16.6 / +11.4 ps
+hold, shift, SS / TT / FF                       +23.9 / +16.0 / +8.2 ps     +29.3 / +16.6 / +11.4 ps
+sample input, DAC output, report input (SS)     +45.9, +293.5, +179.7 ps    +68.6, +294.4, +180.2 ps
+sample port registers off the mean (SS)         19.0 ps                     18.9 ps
+clock-pin slew at TT                            49.1 ps                     51.7 ps
+core_clk insertion and skew at SS               322.0 and 85.3 ps           314.5 and 76.2 ps
+static IR drop at full load, VDD / VSS          1.80% / 1.55%               1.79% / 1.55%
+standard-cell power at TT, full load and idle   40.824 and 1.351 mW (3.3%)  40.130 and 1.295 mW (3.2%)
+cell area, sign-off                             10,054 um2                  9,854.7 um2
+route step, wall time and peak memory           85 min 11 s, 27.5 GB        59 min 41 s, 27.0 GB
+==============================================  ==========================  ==========================
+
+The slacks are sign-off's; the port groups are ``scripts/port_group_slack.py`` on sign-off's SS endpoint
+table; insertion and skew are the own clock tree report's; power is the own idle power check's.
+Revision B's worst setup path at SS is the same register-port path as revision A's (command_address[9]
+to the loop engine's delay_value[9]), with 4.4 ps less slack after the full re-route.
+
+Hand-off and its checks
+-----------------------
+
+The hand-off of both revisions was written from h1's final databases into a folder of its own (not the
+committed manifest, which the release run writes), and the views' own checks ran on each
+(``make view_steps_a`` and ``view_steps_b``, the hand-off half of ``make signoff``):
+
+- revision A: hand-off 7 min 23 s (1.4 GB); ``make model_check``: 349 ports on model and block at each
+  corner, every port group's worst setup and hold within 2.7 ps of the block's (at most 10 ps), and
+  the bad input (an output arc moved by 20 ps) failed on sample output setup at SS alone (-17.3 ps),
+  3 min 23 s in all; ``make lef_check``: size and all 349 pins (418 rectangles) equal, and the copy with
+  mod_valid moved failed on that pin alone.
+- revision B: hand-off 7 min 35 s (1.4 GB); ``make model_check``: every group within 2.8 ps, the bad
+  input failed on sample output setup at SS alone (-17.4 ps), 3 min 37 s; ``make lef_check``: size and
+  all 349 pins equal (the report bus on M5 of the north edge), the moved pin failed alone.
+
+Revision B's model gives sample input setup +124.1 ps at SS under revision B's 500 ps budget, as the
+block does in the same wrapper; both sides leave out the SDC's driving cell, as the views do, hence
+more than sign-off's +68.6 ps. The manifest that this hand-off wrote (``make handoff`` through
+``scripts/handoff_manifest.py``, run names flow_h1, commit c2a7bbc) is kept as
+``runs/h1_handoff_manifest.csv``, so that the release run's views can be compared with h1's; the
+committed ``handoff/MANIFEST.csv`` still lists release 1.0's views.
+
+Not run on h1: the release bars (``--release``) and a rebuild from a clean checkout; both are the
+release run's. The figures of release 1.0 are those of the release run m2 and of runs/signoff.csv at
+commit 46315bb; h1's are of the sign-off runs above and of the own checks' reports.

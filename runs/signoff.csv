@@ -8,19 +8,19 @@ molalla_pru,bench_latency_cycles,11.5
 molalla_pru,bench_report_latency_cycles,11
 molalla_pru,bench_samples_per_cycle,2
 molalla_pru,bench_taps_latency_cycles,9
-molalla_pru,cell_area_um2,10051.3
+molalla_pru,cell_area_um2,9854.67
 molalla_pru,core_area_um2,23410.1
 molalla_pru,die_area_um2,24300.3
 molalla_pru,excepted_endpoints,642
 molalla_pru,exceptions,28
-molalla_pru,hold_slack_ns,0.009078
+molalla_pru,hold_slack_ns,0.011383
 molalla_pru,max_delays_ns,1.5
 molalla_pru,period_ns,1
-molalla_pru,power_mw,79.702
-molalla_pru,setup_slack_ns,0.016564
+molalla_pru,power_mw,79.0184
+molalla_pru,setup_slack_ns,0.014764
 molalla_pru,synth_cells,72765
 molalla_pru,timed_endpoints,26183
-molalla_pru,wire_length_um,513719
+molalla_pru,wire_length_um,516020
 molalla_pru_revb,bench_busy_end_ns,14587.5
 molalla_pru_revb,bench_busy_start_ns,12438.5
 molalla_pru_revb,bench_cycles,17128
@@ -30,17 +30,17 @@ molalla_pru_revb,bench_latency_cycles,11.5
 molalla_pru_revb,bench_report_latency_cycles,11
 molalla_pru_revb,bench_samples_per_cycle,2
 molalla_pru_revb,bench_taps_latency_cycles,9
-molalla_pru_revb,cell_area_um2,10053.9
-molalla_pru_revb,changed_cells_pct,0.0449288
+molalla_pru_revb,cell_area_um2,9854.67
+molalla_pru_revb,changed_cells_pct,0
 molalla_pru_revb,core_area_um2,23410.1
 molalla_pru_revb,die_area_um2,24300.3
 molalla_pru_revb,excepted_endpoints,642
 molalla_pru_revb,exceptions,28
-molalla_pru_revb,hold_slack_ns,0.008186
+molalla_pru_revb,hold_slack_ns,0.011399
 molalla_pru_revb,max_delays_ns,1.5
 molalla_pru_revb,period_ns,1
-molalla_pru_revb,power_mw,79.7154
-molalla_pru_revb,setup_slack_ns,0.019109
-molalla_pru_revb,synth_cells,77901
+molalla_pru_revb,power_mw,79.0172
+molalla_pru_revb,setup_slack_ns,0.010399
+molalla_pru_revb,synth_cells,74743
 molalla_pru_revb,timed_endpoints,26183
-molalla_pru_revb,wire_length_um,514263
+molalla_pru_revb,wire_length_um,516435

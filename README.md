@@ -23,13 +23,22 @@ figures below are release 1.0's.
 
 Release 1.1, which recovers the area of the hold repair, is in progress and not released. The chains
 are now ordered along the built clock tree and the hold repair takes a margin per endpoint class and the
-kit's hold cells (specification, Hold repair). Attempt h1 (the flow of commit 09ca846) has 1,052 hold
-cells against release 1.0's 4,358 (the target is at most 2,179), 78,521 standard cells against 81,679
-and 9,854.7 against 10,051 um2 of cell area, and its revision A gave SIGNOFF PASS (29 checks, without
-the release bars) with setup +14.8 ps at SS and hold +11.4 ps at FF, and passing own checks, idle power
-3.2% (records `runs/b0_hold_breakdown.rst`, `runs/h1_hold_repair.rst`). Revision B on h1, the hand-off
-and the release run are open. Release 1.0 builds from its own commit: `git checkout release-1.0`, then
-`make signoff` as below.
+kit's hold cells (specification, Hold repair). Attempt h1 (the flow of commit 09ca846, which the current
+commit still builds) has 1,052 hold cells against release 1.0's 4,358 (the target is at most 2,179),
+78,521 standard cells against 81,679 and 9,854.7 against 10,051 um2 of cell area. Both of its revisions
+gave SIGNOFF PASS, without the release bars, and their figures are now the ones recorded in
+`runs/signoff.csv`: revision A with 28 checks passing, setup +14.8 ps at SS and hold +11.4 ps at FF;
+revision B, whose ECO on h1's database changed no cell (release 1.0's added 35), with 29 checks passing,
+setup +10.4 ps at SS and hold +11.4 ps at FF. The own checks pass on both databases (idle power 3.2% on
+each), and the hand-off of both revisions with its model and abstract checks passed (records
+`runs/b0_hold_breakdown.rst`, `runs/h1_hold_repair.rst`). Open for 1.1: the release run, `make signoff
+SIGNOFF_FLAGS=--release` once from a clean checkout, its manifest and its record. Release 1.0 builds
+from its own commit: `git checkout release-1.0`, then `make signoff` as below; its recorded figures are
+those of `runs/signoff.csv` at that commit.
+
+![attempt h1, routed](runs/h1_routed.png)
+
+Attempt h1's final database (revision A), coloured by unit as above.
 
 ## Release 1.0
 
@@ -87,7 +96,8 @@ commit efc839f on r5's final database (record `runs/r5b_revision_b.rst`). The EC
 and changed no other cell (0.045% of the placed cells, against 2%), and the frozen check found no change
 to the ports, clock tree, logic, outline or pins beyond the report bus.
 
-Both sign-off runs are recorded in `runs/signoff.csv`, under molalla_pru and molalla_pru_revb. The own
+Both sign-off runs were recorded in `runs/signoff.csv`, under molalla_pru and molalla_pru_revb (at commit
+46315bb; the file now holds attempt h1's figures). The own
 checks (`make own_checks`) pass on both final databases: scan shift through all 16 chains, four-state
 simulation, SLVT share, outline, clock tree and idle power, and each failed on its bad input. The
 hand-off views of both revisions are listed in `handoff/MANIFEST.csv`, written by the release run m2.
@@ -216,9 +226,13 @@ minutes on seven threads.
     make model_check    each corner's timing model in a wrapper against the block's own timing,
                         worst setup and hold per port group within 10 ps (integration note)
     make lef_check      the abstract's size and every pin rectangle against the final database
+    make revb_eco       the ECO's steps alone, on a work folder that holds revision A's final database
     make signoff        all of the above for both revisions, both sign-off runs and the own checks
                         (SIGNOFF_FLAGS=--release applies the release bars; each step's start, wall
-                        time and peak memory go to build/flow/steps.csv)
+                        time and peak memory go to build/flow/steps.csv). After the views it runs
+                        two lanes of seven threads side by side: A's sign-off beside A's own checks,
+                        B's ECO beside A's hand-off and view checks, B's sign-off beside B's own
+                        checks, then B's hand-off and view checks
     make own_checks     the own checks on the final database, and each on its bad input
     make check          placement checks
     make floorplan_check   floorplan and scan targets
