@@ -119,6 +119,7 @@ view_steps_a view_steps_b: view_steps_%:
 	$(STEP) handoff_$* $(MAKE) --no-print-directory handoff REVISION=$(call upper,$*)
 	$(STEP) model_check_$* $(MAKE) --no-print-directory model_check model_check_bad REVISION=$(call upper,$*)
 	$(STEP) lef_check_$* $(MAKE) --no-print-directory lef_check lef_check_bad REVISION=$(call upper,$*)
+	$(STEP) netlist_check_$* $(MAKE) --no-print-directory netlist_check netlist_check_bad REVISION=$(call upper,$*)
 
 upper = $(if $(filter a,$(1)),A,$(if $(filter b,$(1)),B,$(1)))
 
@@ -314,7 +315,8 @@ define write_handoff
 	ls -l $(1)/rev$(REVISION)
 endef
 
-.PHONY: handoff handoff_check handoff_check_bad model_check model_check_bad lef_check lef_check_bad
+.PHONY: handoff handoff_check handoff_check_bad model_check model_check_bad lef_check lef_check_bad \
+	netlist_check netlist_check_bad
 
 handoff:
 	$(call write_handoff,$(HANDOFF_DIR))
@@ -389,6 +391,36 @@ lef_check_bad:
 	cat $(VIEW_CHECKS)/lef_check_bad/check.log
 	grep -q "^FAIL  pin mod_valid " $(VIEW_CHECKS)/lef_check_bad/check.log
 	test `grep -c "^FAIL  pin " $(VIEW_CHECKS)/lef_check_bad/check.log` -eq 1
+
+# the netlist view linked against the kit's LEFs, its ports, instances and every signal net's pins
+# against the final database's, physical-only cells left out
+NETLIST_CHECK = $(VIEW_CHECKS)/netlist_check
+netlist_check:
+	rm -rf $(NETLIST_CHECK)
+	mkdir -p $(NETLIST_CHECK)
+	NETLIST_CHECK_SIDE=db ODB=$(HANDOFF_RESULTS)/6_final.odb REPORT_DIR=$(NETLIST_CHECK) \
+		$(VIEW_OPENROAD) scripts/netlist_check.tcl > $(NETLIST_CHECK)/db.log 2>&1 || \
+		{ echo "FAIL  netlist check  database side stopped, see $(NETLIST_CHECK)/db.log"; exit 1; }
+	gunzip -c $(HANDOFF_DIR)/rev$(REVISION)/molalla_pru.v.gz > $(NETLIST_CHECK)/molalla_pru.v
+	status=0; NETLIST_CHECK_SIDE=netlist NETLIST=$(NETLIST_CHECK)/molalla_pru.v FLOW_HOME=$(FLOW_HOME) \
+		REPORT_DIR=$(NETLIST_CHECK) $(VIEW_OPENROAD) scripts/netlist_check.tcl > $(NETLIST_CHECK)/check.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|left out)" $(NETLIST_CHECK)/check.log; \
+	test $$status -eq 0 && test `grep -c "^PASS  " $(NETLIST_CHECK)/check.log` -eq 3
+
+# the netlist view with the nets of one NAND gate's two inputs swapped, which must fail on the nets alone
+NETLIST_CHECK_BAD = $(VIEW_CHECKS)/netlist_check_bad
+netlist_check_bad:
+	rm -rf $(NETLIST_CHECK_BAD)
+	mkdir -p $(NETLIST_CHECK_BAD)
+	NETLIST_CHECK_SIDE=db ODB=$(HANDOFF_RESULTS)/6_final.odb REPORT_DIR=$(NETLIST_CHECK_BAD) \
+		$(VIEW_OPENROAD) scripts/netlist_check.tcl > $(NETLIST_CHECK_BAD)/db.log 2>&1
+	tclsh tests/cases/netlist_pins_swapped.tcl $(HANDOFF_DIR)/rev$(REVISION)/molalla_pru.v.gz $(NETLIST_CHECK_BAD)/molalla_pru.v
+	! NETLIST_CHECK_SIDE=netlist NETLIST=$(NETLIST_CHECK_BAD)/molalla_pru.v FLOW_HOME=$(FLOW_HOME) \
+		REPORT_DIR=$(NETLIST_CHECK_BAD) $(VIEW_OPENROAD) scripts/netlist_check.tcl > $(NETLIST_CHECK_BAD)/check.log 2>&1
+	grep -E "^(PASS|FAIL)  [a-z]+s  " $(NETLIST_CHECK_BAD)/check.log
+	grep -q "^FAIL  nets  " $(NETLIST_CHECK_BAD)/check.log
+	grep -q "^PASS  ports  " $(NETLIST_CHECK_BAD)/check.log
+	grep -q "^PASS  instances  " $(NETLIST_CHECK_BAD)/check.log
 
 # Revision B: an ECO on revision A's final database, written as the flow variant revb of the same
 # work folder, so that the flow's own final report and GDS steps finish it

@@ -721,10 +721,21 @@ netlist's checksum is changed, and passes only if that file alone fails.
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-``make lef_check`` and ``make model_check`` compare the views of one revision with the final database
-that they were written from. They take ``REVISION``, ``HANDOFF_DIR`` and the database folder as
-``make handoff`` does, and ``make signoff`` runs both for each revision after its hand-off, each followed
-by its bad input.
+``make lef_check``, ``make model_check`` and ``make netlist_check`` compare the views of one revision
+with the final database that they were written from. They take ``REVISION``, ``HANDOFF_DIR`` and the
+database folder as ``make handoff`` does, and ``make signoff`` runs all three for each revision after its
+hand-off, each followed by its bad input.
+
+``make netlist_check`` links the netlist view against the kit's technology, cell and memory LEFs in an
+OpenROAD session and compares it with the final database read in another: the ports and their
+directions, each instance with its master, and every signal net as the sorted list of its instance pins
+and ports, so that a net's name does not count. Names are compared with their backslashes taken out,
+since the netlist reader escapes a ``/`` inside a name that the database keeps as it is. The database's
+fill, tap and decap cells, which the view leaves out, are left out of its side and counted by master in
+the report. On attempt h1 both revisions' netlists hold 347 ports, 74,752 instances (nine of them
+memories) and 74,996 signal nets, all equal to the database. ``make netlist_check_bad`` swaps the nets on
+the two inputs of the first two-input NAND gate in a copy of the netlist and must fail on the nets alone
+(two nets on each side). The check reads the netlist's connections only; no simulation reads the view.
 
 ``make lef_check`` reads the compressed abstract as text and the database with OpenROAD. The macro's
 ``SIZE`` must equal the die, and each pin must have a block terminal of the same name and direction whose

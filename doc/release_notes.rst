@@ -1,6 +1,51 @@
 Molalla-PRU release notes
 =========================
 
+Release 1.1 (candidate, not released)
+--------------------------------------
+
+Release 1.1 is not made: its release run, ``make signoff SIGNOFF_FLAGS=--release`` once from a clean
+checkout, has not been run. Until it has, release 1.0 below is the block's release. The candidate is the
+flow of commit 09ca846 from the clock tree on, built as attempt h1 (revision A) and h1b (revision B;
+record ``runs/h1_hold_repair.rst``), both signed off without the release bars and recorded in
+``runs/signoff.csv``. Its changes against release 1.0:
+
+- The scan chains are ordered leaf by leaf along the built clock tree, and the hold repair takes 10 ps
+  for scan hops within one leaf and 20 ps for every other endpoint, with the kit's HB*xp67 hold cells
+  (specification, Modes and scan and Hold repair; design review H1 to H6). Hold cells fall from 4,358
+  to 1,052 (at most 2,179 was the aim).
+- The Liberty views are written with the SPEF read after the SDC, so the 10 fF port load is no longer
+  counted twice (Known problems of release 1.0); ``make model_check``, ``make lef_check`` and
+  ``make netlist_check`` check each revision's models, abstract and netlist against its final database
+  inside ``make signoff``.
+- ``make signoff`` runs two lanes of seven threads side by side where memory allows.
+- Sign-off's frozen check is no longer run by the project on broken copies of revision B.
+
+=================================================  ==========================  ==========================
+Figure                                             release 1.0 (m2)            candidate (h1, h1b)
+=================================================  ==========================  ==========================
+standard cells after routing                       81,679                      78,521
+hold cells (after the tree + at global route)      4,082 + 276 = 4,358         992 + 60 = 1,052
+cell area, sign-off, A / B                         10,051 / 10,054 um2         9,854.7 / 9,854.7 um2
+standard-cell power at TT, A: full load and idle   40.812 and 1.337 mW         40.131 and 1.295 mW
+core_clk insertion and skew at SS, A               322.9 and 87.1 ps           316.5 and 77.9 ps
+setup, func, SS / TT / FF, A                       +16.6 / +279.7 / +350.2 ps  +14.8 / +292.1 / +361.6 ps
+setup, func, SS / TT / FF, B                       +19.1 / +183.0 / +252.2 ps  +10.4 / +195.3 / +261.8 ps
+hold, func, SS / TT / FF, A                        +28.9 / +20.1 / +12.2 ps    +29.2 / +16.6 / +11.4 ps
+hold, shift, SS / TT / FF, A                       +25.0 / +16.1 / +9.1 ps     +29.2 / +16.6 / +11.4 ps
+hold, func, SS / TT / FF, B                        +32.0 / +22.6 / +11.6 ps    +29.3 / +16.6 / +11.4 ps
+hold, shift, SS / TT / FF, B                       +23.9 / +16.0 / +8.2 ps     +29.3 / +16.6 / +11.4 ps
+revision B's ECO                                   35 cells added (0.045%)     no cell changed (0%)
+route stage / revision B's route step              109 min 28 s / 85 min 11 s  80 min 42 s / 59 min 41 s
+peak memory of those steps                         29.3 / 27.5 GB              30.1 / 27.0 GB
+=================================================  ==========================  ==========================
+
+Release 1.0's figures are those of release run m2 and of ``runs/signoff.csv`` at commit 46315bb; the
+candidate's are of h1's and h1b's sign-off runs and own checks.
+
+Release 1.0
+-----------
+
 Release 1.0 is to deliver the transmit pre-rotation unit ``molalla_pru`` on ASAP7 at 1.0 GHz in two
 revisions. Revision A has the report bus on the west edge. Revision B is an ECO on revision A's routed
 database that moves the report bus to the west end of the north edge and tightens the modulator input
@@ -17,7 +62,7 @@ reaches the layout, and every sign-off figure equals the recorded one. The figur
 both those of the release run and of r5 and r5b.
 
 Release run
------------
+~~~~~~~~~~~
 
 Run m2 (record ``runs/m2_release.rst``) ran from 2026-12-26 21:20 to 2026-12-27 03:43 UTC on a fresh clone of
 46315bb with an empty work folder, seven threads, 6 h 22 min 41 s in all, and ended with exit status 0.
@@ -35,7 +80,7 @@ changes between runs; the points and the layout are the same. For the same reaso
 in the manifest have other checksums than r5's and r5b's, while the other 26 views match.
 
 Rebuilding the hand-off views
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On a checkout of the release commit, ``make signoff SIGNOFF_FLAGS=--release`` builds both revisions,
 signs them off and writes both hand-offs into ``handoff/revA`` and ``handoff/revB``, with their rows in
@@ -84,7 +129,7 @@ What each view was checked against:
        commands sorted
 
 Known problems
---------------
+~~~~~~~~~~~~~~
 
 The Liberty models of both revisions overstate every output's clock-to-output delay by 33 ps at SS,
 20 ps at TT and 14 ps at FF. A chip that times setup against them is pessimistic by that much, and one
@@ -93,7 +138,7 @@ are exact. Models written by the view script of a later commit, which reads the 
 agree with the block within 2.4 ps per port group (integration note, Checks of the views).
 
 Revision A
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +175,7 @@ Revision A
        ``handoff/MANIFEST.csv`` (run flow/results/asap7/molalla_pru/base, commit 46315bb)
 
 Revision B
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

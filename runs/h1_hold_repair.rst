@@ -210,12 +210,30 @@ committed manifest, which the release run writes), and the views' own checks ran
   input failed on sample output setup at SS alone (-17.4 ps), 3 min 37 s; ``make lef_check``: size and
   all 349 pins equal (the report bus on M5 of the north edge), the moved pin failed alone.
 
+``make netlist_check`` (added after this hand-off and run on its views from the same databases): both
+revisions' netlists hold 347 ports, 74,752 instances and 74,996 signal nets, all equal to the database,
+and the copy with one NAND gate's inputs swapped failed on two nets on each side, ports and instances
+passing; 14 s a revision.
+
 Revision B's model gives sample input setup +124.1 ps at SS under revision B's 500 ps budget, as the
 block does in the same wrapper; both sides leave out the SDC's driving cell, as the views do, hence
 more than sign-off's +68.6 ps. The manifest that this hand-off wrote (``make handoff`` through
 ``scripts/handoff_manifest.py``, run names flow_h1, commit c2a7bbc) is kept as
 ``runs/h1_handoff_manifest.csv``, so that the release run's views can be compared with h1's; the
 committed ``handoff/MANIFEST.csv`` still lists release 1.0's views.
+
+Rebuild from a clean checkout, through global route (run c1)
+------------------------------------------------------------
+
+``make grt`` on a fresh clone of commit f7d4ac9, with build/ on a new empty folder and seven threads
+(2026-12-27 19:28 to 20:01 UTC; synth 3 min 10 s, floorplan 2 min 14 s, place 11 min 34 s, cts 5 min
+19 s, grt 9 min 49 s), compared with h1 by ``scripts/compare_runs.py files``: 1_synth.odb,
+2_floorplan.odb, 3_place.odb, 4_1_cts.odb, 4_cts.odb and 4_cts.sdc are the same bytes;
+1_2_yosys.v differs in its ``src`` paths (the checkout's folder), 5_1_grt.sdc in the order of the
+register file's two derates, and 5_1_grt.odb by 8 bytes of length, as between r5 and m2 (the router's
+access-point numbering, record m2_release.rst). The global route's design repair (232 buffers in 111
+nets) and hold repair (61 endpoints, 60 hold cells) are the same as h1's. So the current commit builds
+h1's flow up to global route, and the release run can be compared with h1 and h1b.
 
 Not run on h1: the release bars (``--release``) and a rebuild from a clean checkout; both are the
 release run's. The figures of release 1.0 are those of the release run m2 and of runs/signoff.csv at

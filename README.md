@@ -153,8 +153,8 @@ Open, with the run that shows each:
   slack at the block's outputs than there is. The new own check `make model_check` found it (run b0's
   views), the view script now reads the SPEF after the SDC, and models written so agree with the block
   within 2.4 ps per port group. The release 1.0 views in the manifest are not rewritten. `make lef_check`
-  matches the abstract with the database. The netlist view is still not read in a simulation or a
-  top-level run. The project no longer runs sign-off's frozen check on broken copies of revision B
+  matches the abstract with the database, and `make netlist_check` the netlist view's ports, instances
+  and connections (attempt h1, both revisions). No simulation or top-level run reads the netlist view. The project no longer runs sign-off's frozen check on broken copies of revision B
   (the former `make revb_clock_bad` and `make revb_pin_bad`), since the project does not test the
   checks that sign-off makes.
 - A repair after routing costs a second detailed route of about 28 minutes even inside the route stage's
@@ -226,6 +226,8 @@ minutes on seven threads.
     make model_check    each corner's timing model in a wrapper against the block's own timing,
                         worst setup and hold per port group within 10 ps (integration note)
     make lef_check      the abstract's size and every pin rectangle against the final database
+    make netlist_check  the netlist view linked and compared with the final database: ports,
+                        instances and every signal net's pins
     make revb_eco       the ECO's steps alone, on a work folder that holds revision A's final database
     make signoff        all of the above for both revisions, both sign-off runs and the own checks
                         (SIGNOFF_FLAGS=--release applies the release bars; each step's start, wall
@@ -240,8 +242,8 @@ minutes on seven threads.
 The own checks are `scan_shift` (every chain shifted on the final netlist), `xprop` (Icarus, no unknown
 control output after reset), `vt_share`, `outline`, `clock_tree` (insertion and skew at SS, slew at TT)
 and `idle_power`, and for the hand-off `handoff_check_bad`. `make signoff` ends with
-`model_check` and `lef_check` of each revision, each followed by its bad input (an output arc moved by
-20 ps, a moved pin), which must fail. Each own check has a target with the
+`model_check`, `lef_check` and `netlist_check` of each revision, each followed by its bad input (an
+output arc moved by 20 ps, a moved pin, two swapped gate inputs), which must fail. Each own check has a target with the
 suffix `_bad` that runs it on a broken copy, where it must fail. A miss of an own check that stands in `signoff/pending` is reported as open by `make own_checks`.
 
 `build/` holds every result and is never committed.
