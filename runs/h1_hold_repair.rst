@@ -235,6 +235,19 @@ access-point numbering, record m2_release.rst). The global route's design repair
 nets) and hold repair (61 endpoints, 60 hold cells) are the same as h1's. So the current commit builds
 h1's flow up to global route, and the release run can be compared with h1 and h1b.
 
-Not run on h1: the release bars (``--release``) and a rebuild from a clean checkout; both are the
-release run's. The figures of release 1.0 are those of the release run m2 and of runs/signoff.csv at
+With the release bars
+---------------------
+
+Once runs/signoff.csv held h1's and h1b's figures (commit f7d4ac9), both sign-off runs were made again
+with ``--release``, each with its own ``--out`` folder, side by side with seven threads each (2026-12-27
+20:14 to 20:31 UTC):
+
+- ``signoff run signoff/molalla_pru.toml -D flow=flow_h1 --release``: SIGNOFF PASS, 29 checks passing
+  (frozen, antenna, rebuilt, levels and faults not applicable); record: 24 of 24 figures within their
+  bars of runs/signoff.csv.
+- ``signoff run signoff/molalla_pru_revb.toml -D flow=flow_h1 --release``: SIGNOFF PASS, 30 checks
+  passing (antenna, rebuilt, levels and faults not applicable); record: 25 of 25.
+
+Not run on h1: a rebuild of the whole flow from a clean checkout, which is the release run's (run c1
+above rebuilt it through global route). The figures of release 1.0 are those of the release run m2 and of runs/signoff.csv at
 commit 46315bb; h1's are of the sign-off runs above and of the own checks' reports.
