@@ -26,12 +26,12 @@ are now ordered along the built clock tree and the hold repair takes a margin pe
 kit's hold cells (specification, Hold repair). Attempt h1 (the flow of commit 09ca846, which the current
 commit still builds) has 1,052 hold cells against release 1.0's 4,358 (the target is at most 2,179),
 78,521 standard cells against 81,679 and 9,854.7 against 10,051 um2 of cell area. Both of its revisions
-gave SIGNOFF PASS, without the release bars, and their figures are now the ones recorded in
-`runs/signoff.csv`: revision A with 28 checks passing, setup +14.8 ps at SS and hold +11.4 ps at FF;
-revision B, whose ECO on h1's database changed no cell (release 1.0's added 35), with 29 checks passing,
-setup +10.4 ps at SS and hold +11.4 ps at FF. With the release bars (`--release`) on the same databases,
-revision A gave SIGNOFF PASS with 29 checks and revision B with 30. The own checks pass on both databases (idle power 3.2% on
-each), and the hand-off of both revisions with its model, abstract and netlist checks passed (records
+gave SIGNOFF PASS in runs with `--record`, whose figures are now the ones in `runs/signoff.csv`:
+revision A (run h1) with 28 checks passing, setup +14.8 ps at SS and hold +11.4 ps at FF;
+revision B (run h1b), whose ECO on h1's database changed no cell (release 1.0's added 35), with 29 checks passing,
+setup +10.4 ps at SS and hold +11.4 ps at FF. With the release bars (`--release`) on the same
+databases, revision A gave SIGNOFF PASS with 29 checks and revision B with 30. The own checks pass on
+both databases (idle power 3.2% on each), and the hand-off of both revisions with its model, abstract and netlist checks passed (records
 `runs/b0_hold_breakdown.rst`, `runs/h1_hold_repair.rst`). Open for 1.1: the release run, `make signoff
 SIGNOFF_FLAGS=--release` once from a clean checkout, its manifest and its record. Release 1.0 builds
 from its own commit: `git checkout release-1.0`, then `make signoff` as below; its recorded figures are
