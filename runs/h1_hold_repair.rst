@@ -222,8 +222,8 @@ more than sign-off's +68.6 ps. The manifest that this hand-off wrote (``make han
 ``runs/h1_handoff_manifest.csv``, so that the release run's views can be compared with h1's; the
 committed ``handoff/MANIFEST.csv`` still lists release 1.0's views.
 
-Rebuild from a clean checkout, through global route (run c1)
-------------------------------------------------------------
+Rebuild from a clean checkout (run c1)
+-------------------------------------
 
 ``make grt`` on a fresh clone of commit f7d4ac9, with build/ on a new empty folder and seven threads
 (2026-12-27 19:28 to 20:01 UTC; synth 3 min 10 s, floorplan 2 min 14 s, place 11 min 34 s, cts 5 min
@@ -233,7 +233,16 @@ Rebuild from a clean checkout, through global route (run c1)
 register file's two derates, and 5_1_grt.odb by 8 bytes of length, as between r5 and m2 (the router's
 access-point numbering, record m2_release.rst). The global route's design repair (232 buffers in 111
 nets) and hold repair (61 endpoints, 60 hold cells) are the same as h1's. So the current commit builds
-h1's flow up to global route, and the release run can be compared with h1 and h1b.
+h1's flow up to global route.
+
+The same clone then ran ``make route`` and ``make final`` (20:38 to 22:10 UTC; route 86 min 51 s with a
+peak of 29.3 GB, beside a CI run for its first 17 minutes, second detailed route 1,598 s; final 4 min
+59 s). Its first detailed route left the same markers pass by pass as h1's, with the same slack
+(-0.632 ps at SS), the same SLVT swap and the same two nets without wires, and 5_2_route.odb,
+5_route.odb, 6_1_fill.odb, 6_final.odb, 6_final.v, 6_final.def, 6_final.gds (dates zeroed) and
+6_final.spef (without ``*DATE``) are h1's bytes; 5_route.sdc differs in the derates' order. The current
+flow therefore rebuilds h1's final database exactly from a clean checkout, and the release run can be
+compared with h1 and h1b file by file.
 
 With the release bars
 ---------------------
@@ -249,5 +258,5 @@ with ``--release``, each with its own ``--out`` folder, side by side with seven 
   passing (antenna, rebuilt, levels and faults not applicable); record: 25 of 25.
 
 Not run on h1: a rebuild of the whole flow from a clean checkout, which is the release run's (run c1
-above rebuilt it through global route). The figures of release 1.0 are those of the release run m2 and of runs/signoff.csv at
+above rebuilt revision A's flow to its final database, without sign-off). The figures of release 1.0 are those of the release run m2 and of runs/signoff.csv at
 commit 46315bb; h1's are of the sign-off runs above and of the own checks' reports.

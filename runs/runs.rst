@@ -27,7 +27,7 @@ m2     clean checkout, 46315bb     A and B, sign-off      +16.6      0          
 b0     rebuild of 52e51ee          GDS (flow)             +11.9      0           +11.8 0         0    10,166
 h1     b0's placement, 09ca846     GDS and sign-off       +14.8      0           +11.4 0         0    9,855
 h1b    h1's, revision B ECO        GDS and sign-off       +10.4      0           +11.4 0         0    9,855
-c1     clean checkout, f7d4ac9     global route           \-         \-          \-    0         \-   \-
+c1     clean checkout, f7d4ac9     GDS (flow), equal h1   +14.8      0           +11.4 0         0    9,855
 =====  ==========================  =====================  =========  ==========  ====  ========  ===  ==========
 
 The records: ``s1_first_synthesis.rst``, ``s2_synthesis_settings.rst``, ``p2_full_adder_map.rst``,
@@ -43,4 +43,4 @@ Run b0's timing is the route stage's own extraction after its repair and its DRC
 since it was not signed off; it rebuilt release 1.0 to classify the hold buffers (record
 ``b0_hold_breakdown.rst``). Run h1 is the first attempt at release 1.1's hold repair and h1b its revision B (record
 ``h1_hold_repair.rst``, both signed off and recorded in runs/signoff.csv); c1 rebuilt h1's flow from a
-clean checkout through global route and matched it (same record). Run m2's row gives revision A's figures; its revision B gave r5b's figures, and both equal the signed-off runs' (record ``m2_release.rst``).
+clean checkout to the final database, byte for byte h1's (same record), and was not signed off; its row repeats h1's figures. Run m2's row gives revision A's figures; its revision B gave r5b's figures, and both equal the signed-off runs' (record ``m2_release.rst``).

@@ -32,8 +32,9 @@ revision B (run h1b), whose ECO on h1's database changed no cell (release 1.0's 
 setup +10.4 ps at SS and hold +11.4 ps at FF. With the release bars (`--release`) on the same
 databases, revision A gave SIGNOFF PASS with 29 checks and revision B with 30. The own checks pass on
 both databases (idle power 3.2% on each), and the hand-off of both revisions with its model, abstract and netlist checks passed (records
-`runs/b0_hold_breakdown.rst`, `runs/h1_hold_repair.rst`). Open for 1.1: the release run, `make signoff
-SIGNOFF_FLAGS=--release` once from a clean checkout, its manifest and its record. Release 1.0 builds
+`runs/b0_hold_breakdown.rst`, `runs/h1_hold_repair.rst`). Run c1, `make final` on a clean checkout
+of f7d4ac9, rebuilt h1's final database, netlist, GDS and SPEF byte for byte. Open for 1.1: the release
+run, `make signoff SIGNOFF_FLAGS=--release` once from a clean checkout, its manifest and its record. Release 1.0 builds
 from its own commit: `git checkout release-1.0`, then `make signoff` as below; its recorded figures are
 those of `runs/signoff.csv` at that commit.
 
