@@ -68,10 +68,11 @@ final: route
 closure: route
 	$(MAKE) --no-print-directory $(CLOSURE)/6_final.odb
 
+# -j1: each goal reads what the one before it writes
 $(CLOSURE)/6_final.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco_closure.tcl
 	mkdir -p $(CLOSURE)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(CLOSURE)/
-	$(ORFS) FLOW_VARIANT=closure do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=closure -j1 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # hand-off views, one openroad session for each corner
 VIEWS = $(WORK_HOME)/views
@@ -432,7 +433,9 @@ REVB = $(ORFS) FLOW_VARIANT=revb
 revb: final
 	$(MAKE) --no-print-directory revb_eco
 
-# the ECO steps alone, from revision A's final database
+# the ECO steps alone, from revision A's final database. The last step runs its two goals with -j1:
+# do-gds reads the DEF that do-6_report writes, and under the lanes of make signoff a free job slot
+# let the two start together (release run m3 stopped so).
 revb_eco:
 	$(STEP) revb_pins $(REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_pins.tcl RUN_LOG_NAME_STEM=5_0_pins \
 		ECO_INPUT_ODB=$(FINAL)/6_final.odb
@@ -441,7 +444,7 @@ revb_eco:
 	$(STEP) revb_route $(REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_route.tcl RUN_LOG_NAME_STEM=5_2_route \
 		ECO_INPUT_ODB=$(REVB_RESULTS)/5_1_grt.odb
 	cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc
-	$(STEP) revb_final $(REVB) do-6_report do-gds
+	$(STEP) revb_final $(REVB) -j1 do-6_report do-gds
 
 revb_signoff: revb
 	signoff run signoff/$(TOP)_revb.toml -D flow=$(FLOW_NAME) $(SIGNOFF_FLAGS) -j $(NUM_CORES)
