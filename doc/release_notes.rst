@@ -5,7 +5,13 @@ Release 1.1 (candidate, not released)
 --------------------------------------
 
 Release 1.1 is not made: its release run, ``make signoff SIGNOFF_FLAGS=--release`` once from a clean
-checkout, has not been run. Until it has, release 1.0 below is the block's release. The candidate is the
+checkout, has not yet run through. The first one, run m3 on commit 6df5ac6 (record
+``runs/m3_release.rst``), stopped with exit status 2 in revision B's last ECO step, because the Makefile
+called the flow's report and GDS goals in one sub-make and under the lanes of ``make signoff`` they
+started together; commit fdec7a3 runs them in order. Up to the stop m3 rebuilt attempt h1's final files
+byte for byte and gave revision A SIGNOFF PASS with the release bars; the rest, run by hand in the same
+clone, gave revision B SIGNOFF PASS with the release bars, with every recorded figure equal. Until a
+release run passes, release 1.0 below is the block's release. The candidate is the
 flow of commit 09ca846 from the clock tree on, built as attempt h1 (revision A) and h1b (revision B;
 record ``runs/h1_hold_repair.rst``), both signed off without the release bars and recorded in
 ``runs/signoff.csv``. Its changes against release 1.0:

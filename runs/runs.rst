@@ -7,28 +7,29 @@ revision B's budgets). Hold is at the FF corner with ideal clocks, in ps. Overfl
 from global routing on, so they are empty until a run reaches it. Area is the standard-cell area after
 the stage named, taps and buffers included.
 
-=====  ==========================  =====================  =========  ==========  ====  ========  ===  ==========
-Run    Netlist                     Stage reached          WNS (ps)   TNS (ns)    Hold  Overflow  DRC  Area (um2)
-=====  ==========================  =====================  =========  ==========  ====  ========  ===  ==========
-s1     TAPS 4, every module kept   synthesis              \-         \-          \-    \-        \-   15,065
-p1     s1                          detailed placement     +2         0           \-    \-        \-   \-
-s2     TAPS 3 to 6, settings       synthesis              \-         \-          \-    \-        \-   7,821
-p2     TAPS 3, full-adder map      detailed placement     -358       -16.4       \-    \-        \-   8,584
-p5     TAPS 3, no full-adder map   detailed placement     0          0           +2.8  \-        \-   9,605
-r1     p5's sources, clock tree    GDS and sign-off       -18        -0.081      -65   0         2    9,876
-a3     r1's fixes                  detailed routing       \-         \-          \-    0         23   \-
-r2     a3's, two-cut stacks        GDS and sign-off       +13.6      0           +4.2  0         0    9,805
-r3     r2's, M7 every 5.4 um       GDS and sign-off       +6.5       0           -0.2  0         0    9,848
-r4     r3's, hold margin 20 ps     GDS, lvs failed        \-         \-          \-    0         \-   \-
-r5     r4's, route stage mended    GDS and sign-off       +16.6      0           +9.1  0         0    10,051
-r5b    r5's, revision B ECO        GDS and sign-off       +19.1      0           +8.2  0         0    10,054
-m1     clean checkout, b0c8db5     views of revision A    \-         \-          \-    0         \-   \-
-m2     clean checkout, 46315bb     A and B, sign-off      +16.6      0           +9.1  0         0    10,051
-b0     rebuild of 52e51ee          GDS (flow)             +11.9      0           +11.8 0         0    10,166
-h1     b0's placement, 09ca846     GDS and sign-off       +14.8      0           +11.4 0         0    9,855
-h1b    h1's, revision B ECO        GDS and sign-off       +10.4      0           +11.4 0         0    9,855
-c1     clean checkout, f7d4ac9     GDS (flow), equal h1   +14.8      0           +11.4 0         0    9,855
-=====  ==========================  =====================  =========  ==========  ====  ========  ===  ==========
+=====  ==========================  =====================  =========  ==========  =====  ========  ===  ==========
+Run    Netlist                     Stage reached          WNS (ps)   TNS (ns)    Hold   Overflow  DRC  Area (um2)
+=====  ==========================  =====================  =========  ==========  =====  ========  ===  ==========
+s1     TAPS 4, every module kept   synthesis              \-         \-          \-     \-        \-   15,065
+p1     s1                          detailed placement     +2         0           \-     \-        \-   \-
+s2     TAPS 3 to 6, settings       synthesis              \-         \-          \-     \-        \-   7,821
+p2     TAPS 3, full-adder map      detailed placement     -358       -16.4       \-     \-        \-   8,584
+p5     TAPS 3, no full-adder map   detailed placement     0          0           +2.8   \-        \-   9,605
+r1     p5's sources, clock tree    GDS and sign-off       -18        -0.081      -65    0         2    9,876
+a3     r1's fixes                  detailed routing       \-         \-          \-     0         23   \-
+r2     a3's, two-cut stacks        GDS and sign-off       +13.6      0           +4.2   0         0    9,805
+r3     r2's, M7 every 5.4 um       GDS and sign-off       +6.5       0           -0.2   0         0    9,848
+r4     r3's, hold margin 20 ps     GDS, lvs failed        \-         \-          \-     0         \-   \-
+r5     r4's, route stage mended    GDS and sign-off       +16.6      0           +9.1   0         0    10,051
+r5b    r5's, revision B ECO        GDS and sign-off       +19.1      0           +8.2   0         0    10,054
+m1     clean checkout, b0c8db5     views of revision A    \-         \-          \-     0         \-   \-
+m2     clean checkout, 46315bb     A and B, sign-off      +16.6      0           +9.1   0         0    10,051
+b0     rebuild of 52e51ee          GDS (flow)             +11.9      0           +11.8  0         0    10,166
+h1     b0's placement, 09ca846     GDS and sign-off       +14.8      0           +11.4  0         0    9,855
+h1b    h1's, revision B ECO        GDS and sign-off       +10.4      0           +11.4  0         0    9,855
+c1     clean checkout, f7d4ac9     GDS (flow), equal h1   +14.8      0           +11.4  0         0    9,855
+m3     clean checkout, 6df5ac6     A and B (B by hand)    +14.8      0           +11.4  0         0    9,855
+=====  ==========================  =====================  =========  ==========  =====  ========  ===  ==========
 
 The records: ``s1_first_synthesis.rst``, ``s2_synthesis_settings.rst``, ``p2_full_adder_map.rst``,
 ``p5_placement.rst``, ``r1_first_signoff.rst``, ``a3_route_memory.rst``, ``r2_routed.rst``,
@@ -43,4 +44,4 @@ Run b0's timing is the route stage's own extraction after its repair and its DRC
 since it was not signed off; it rebuilt release 1.0 to classify the hold buffers (record
 ``b0_hold_breakdown.rst``). Run h1 is the first attempt at release 1.1's hold repair and h1b its revision B (record
 ``h1_hold_repair.rst``, both signed off and recorded in runs/signoff.csv); c1 rebuilt h1's flow from a
-clean checkout to the final database, byte for byte h1's (same record), and was not signed off; its row repeats h1's figures. Run m2's row gives revision A's figures; its revision B gave r5b's figures, and both equal the signed-off runs' (record ``m2_release.rst``).
+clean checkout to the final database, byte for byte h1's (same record), and was not signed off; its row repeats h1's figures. Run m3, the first release run of 1.1 (record ``m3_release.rst``), stopped at revision B's final step on a Makefile fault; up to there it rebuilt h1 byte for byte and signed revision A off with the release bars, and revision B's remaining steps, run by hand in its clone, gave h1b's files and SIGNOFF PASS with the release bars; its row gives revision A's figures. Run m2's row gives revision A's figures; its revision B gave r5b's figures, and both equal the signed-off runs' (record ``m2_release.rst``).

@@ -32,9 +32,22 @@ revision B (run h1b), whose ECO on h1's database changed no cell (release 1.0's 
 setup +10.4 ps at SS and hold +11.4 ps at FF. With the release bars (`--release`) on the same
 databases, revision A gave SIGNOFF PASS with 29 checks and revision B with 30. The own checks pass on
 both databases (idle power 3.2% on each), and the hand-off of both revisions with its model, abstract and netlist checks passed (records
-`runs/b0_hold_breakdown.rst`, `runs/h1_hold_repair.rst`). Run c1, `make final` on a clean checkout
-of f7d4ac9, rebuilt h1's final database, netlist, GDS and SPEF byte for byte. Open for 1.1: the release
-run, `make signoff SIGNOFF_FLAGS=--release` once from a clean checkout, its manifest and its record. Release 1.0 builds
+`runs/b0_hold_breakdown.rst`, `runs/h1_hold_repair.rst`).
+
+The release run of 1.1, m3 (`make signoff SIGNOFF_FLAGS=--release` on a clean clone of 6df5ac6,
+2026-12-27 22:42 UTC; record `runs/m3_release.rst`), stopped with exit status 2 after 3 h 36 min, in
+revision B's last ECO step: the Makefile called the flow's report and GDS goals in one sub-make, and
+under the lanes of `make signoff` the two started together, so the GDS step found no DEF. Commit fdec7a3
+runs them in order. Up to the stop, m3 rebuilt h1's final database, netlist, DEF, GDS (dates zeroed)
+and SPEF and h1b's routed database byte for byte, and gave revision A SIGNOFF PASS with the release bars
+(28 checks passing; the lock check found no locked copies beside the fresh clone, and passed in a run of
+its own once they were there), its own checks, and its hand-off with the view checks. The remaining
+steps, run by hand in the same clone, gave revision B's final files equal to h1b's, SIGNOFF PASS with
+the release bars (30 checks), its own checks and its view checks; every recorded figure of both
+revisions is equal, the 28 views' checksums are h1's (`runs/m3_handoff_manifest.csv`), and `make
+handoff_check` matched them for both revisions. Release 1.1 is therefore still not made: open is one `make signoff
+SIGNOFF_FLAGS=--release` that runs through from a clean checkout of the release commit, then its
+manifest, `make handoff_check` and the release record. Release 1.0 builds
 from its own commit: `git checkout release-1.0`, then `make signoff` as below; its recorded figures are
 those of `runs/signoff.csv` at that commit.
 
@@ -166,9 +179,12 @@ Open, with the run that shows each:
 - The hold margin of 20 ps costs 2,797 cells and 203 um2 (2.0%) against r3 (design review P7). The cell
   count is 70% above the estimate. No synthesis setting that met 1 GHz came near it, and TAPS = 3 is the
   nearest of the four (runs s1, s2, p5).
-- Two mutants survive: a test_mode stuck-at on a scan_out gate whose other input is tied low until the
-  chains are stitched, and bit 2 of a 4-bit sum compared with 8, where only bit 3 decides. Neither can
-  change an output of the RTL.
+- Two mutants survive in release 1.0's runs: a test_mode stuck-at on a scan_out gate whose other input
+  is tied low until the chains are stitched, and bit 2 of a 4-bit sum compared with 8, where only bit 3
+  decides. Neither can change an output of the RTL. In h1's runs with the release bars and in m3's
+  revision A, sign-off proved the second one equivalent (29 of 30 caught, 96.7%); in m3's revision B it
+  counted it as a survivor again (28 of 30, 93.3%), on the same RTL and bench, so that proof does not
+  always decide (record `runs/m3_release.rst`). Both figures are above the bar of 85%.
 - The four-state simulation keeps bits of the loop engine's fill count unknown through the core reset,
   because the synthesized clear reads its own output (`(QN | a) & !QN`); no output depends on it, and
   the two-state gate-level runs of sign-off are not affected.
