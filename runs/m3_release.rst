@@ -14,7 +14,10 @@ DEF that the first writes. Under the lanes of ``make signoff`` (``make -j2``) th
 server, and once revision A's hand-off lane had ended, a free job slot let both goals start together;
 ``do-gds`` stopped at once (``Unable to open file: .../revb//6_final.def``) while ``do-6_report`` went
 on to the end. A two-goal sub-make under ``make -j3`` with one free slot showed the same on a toy
-Makefile, and ``-j1`` on the sub-make ran the goals in order. Revision B's ECO on attempt h1 had run its
+Makefile, and ``-j1`` on the sub-make ran the goals in order. With the mended call, ``do-6_report do-gds``
+with ``-j1`` on a copy of revision B's routed database under ``make -j3`` beside a five-second job
+(so that a slot was free) ran in order and wrote the GDS (dates zeroed), database and netlist of the
+run's ``revb_final`` again (03:36 to 03:41, after the run). Revision B's ECO on attempt h1 had run its
 steps one by one, not through the lanes, so the fault had not shown. Commit fdec7a3 gives that call,
 and the closure fallback's five goals, ``-j1``; the flow and every script that the run used are
 otherwise unchanged.
