@@ -160,28 +160,29 @@ block needs no clock from the chip beyond these three.
      - func period
      - shift period
      - Domain
-     - Tree at SS, limit (revision A r5, revision B r5b)
+     - Tree at SS, limit (release 1.1: revision A h1, B h1b; release 1.0: r5, r5b)
    * - ``core_clk``
      - 1.000 ns
      - 10 ns
      - sample path, loop engine, core side of the crossings
-     - insertion 400 ps (322.9, 322.0), skew 120 ps (87.1, 85.3)
+     - insertion 400 ps (316.5, 314.5; 1.0: 322.9, 322.0), skew 120 ps (77.9, 76.2; 1.0: 87.1, 85.3)
    * - ``rpt_clk``
      - 1.250 ns
      - 10 ns
      - report port, pacing, FIFO words and write pointer
-     - insertion 250 ps (100.7, 102.3), skew 80 ps (5.7, 5.7)
+     - insertion 250 ps (100.0, 101.6; 1.0: 100.7, 102.3), skew 80 ps (5.7, 6.0; 1.0: 5.7, 5.7)
    * - ``reg_clk``
      - 10.0 ns
      - 10 ns
      - register handshake, reg side
-     - insertion 250 ps (83.1, 83.5), skew 80 ps (6.0, 5.7)
+     - insertion 250 ps (80.7, 80.8; 1.0: 83.1, 83.5), skew 80 ps (5.1, 5.4; 1.0: 6.0, 5.7)
 
 ``core_clk`` has a setup uncertainty of 30 ps and a hold uncertainty of 8 ps, and the same figures apply
 to the other clocks. The tree figures are those of the own clock tree report on each final database with
-its flow SPEF. The tree is frozen in revision B, whose whole reroute moved the sample input registers
-from 17.6 to 19.0 ps off core_clk's mean arrival at SS and the worst clock-pin slew at TT from 50.1 to
-49.1 ps. The chip's clock source latency is not part of the block's budgets, since the port
+its flow SPEF; release run m4 gave the same figures for release 1.1. The tree is frozen in revision B,
+whose whole reroute moved the sample input registers from 17.9 to 18.9 ps off core_clk's mean arrival at
+SS and the worst clock-pin slew at TT from 49.7 to 51.7 ps in release 1.1 (release 1.0: from 17.6 to
+19.0 ps and from 50.1 to 49.1 ps). The chip's clock source latency is not part of the block's budgets, since the port
 budgets count from the block's own mean clock arrival (Port budgets).
 
 Resets
@@ -284,25 +285,36 @@ In shift every clock runs at 10 ns and the resets are held high. The flow holds 
 frozen clock tree.
 
 Worst slack of each port group at SS in func mode, from sign-off's endpoint tables
-(``scripts/port_group_slack.py``), against each revision's own budgets:
+(``scripts/port_group_slack.py``), against each revision's own budgets. Release 1.1's figures are those
+of h1 and h1b, which release run m4 gave again, and release 1.0's those of r5 and r5b:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 24 19 19 19 19
 
-   * - Ports
-     - Revision A (r5), setup / hold
-     - Revision B (r5b), setup / hold
+   * - Ports, setup / hold
+     - 1.1, revision A (h1)
+     - 1.1, revision B (h1b)
+     - 1.0, revision A (r5)
+     - 1.0, revision B (r5b)
    * - ``mod_valid``, ``mod_data``
+     - +168.8 / +82.4 ps
+     - +68.6 / +82.2 ps
      - +145.9 / +74.2 ps
      - +45.9 / +76.6 ps
    * - ``dac_valid``, ``dac_data``
+     - +373.4 / +113.9 ps
+     - +294.4 / +113.7 ps
      - +373.7 / +111.6 ps
      - +293.5 / +113.5 ps
    * - ``rpt_valid``, ``rpt_data``, ``rpt_rst_n``
+     - +179.2 / +61.0 ps
+     - +180.2 / +56.7 ps
      - +179.7 / +59.2 ps
      - +179.7 / +57.7 ps
    * - ``rpt_ready``
+     - +466.0 / +144.9 ps
+     - +464.6 / +145.9 ps
      - +462.7 / +146.3 ps
      - +467.6 / +142.7 ps
 
@@ -314,8 +326,9 @@ In shift, both are 1, every scan flip-flop takes its scan input, every clock gat
 pins drive the synchronized resets directly. The tester changes ``scan_en`` only between shift cycles.
 
 Every flip-flop except those of the reset synchronizers is on one of 16 chains, each on one clock. The
-chains are stitched by location after placement, so their lengths and order belong to the run. Revision
-B keeps revision A's chains, since the ECO adds no flip-flop. The stitched order of each chain is in the
+chains are stitched by location after placement, and since release 1.1 each chain is ordered again leaf
+by leaf along its clock tree once the trees are built (specification, Modes and scan), so their lengths
+and order belong to the run. Revision B keeps revision A's chains, since the ECO adds no flip-flop. The stitched order of each chain is in the
 run's ``scan_chains.txt`` report.
 
 .. list-table::
@@ -329,7 +342,7 @@ run's ``scan_chains.txt`` report.
    * - ``scan_in[0]`` to ``[13]``, ``scan_out[0]`` to ``[13]``
      - core_clk
      - 417 or 418
-     - west to east
+     - chains in slices from west to east; within a chain, leaf by leaf (release 1.1)
    * - ``scan_in[14]``, ``scan_out[14]``
      - rpt_clk
      - 272
@@ -399,35 +412,46 @@ simulation, so clock gating counts and glitch power does not. The memories have 
 only, so every figure that includes them is an estimate.
 
 Run r1 predates the current grid and the full-load window of sign-off, and its figures are given for
-orientation. Revision A's figures come from run r5 and revision B's from run r5b, their signed-off
-databases (r3's are kept for comparison). Both revisions draw from the same bumps.
+orientation. Release 1.1's figures come from runs h1 (revision A) and h1b (revision B), its signed-off
+databases, which release run m4 gave again; release 1.0's from runs r5 and r5b (r3's are kept for
+comparison). Both revisions draw from the same bumps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 28 12 12 12 12 12 12
 
    * - Figure
      - Run r1
      - Run r3
-     - Revision A (r5)
-     - Revision B (r5b)
+     - 1.0, A (r5)
+     - 1.0, B (r5b)
+     - 1.1, A (h1)
+     - 1.1, B (h1b)
    * - Standard-cell power, sustained window (mW)
      - 40.486
      - 40.257
      - 40.812
      - 40.824
+     - 40.131
+     - 40.130
    * - Standard-cell power, idle window (mW)
      - 1.341
      - 1.341
      - 1.337
      - 1.351
+     - 1.295
+     - 1.295
    * - Idle ratio, at most 15%
      - 3.3%
      - 3.3%
      - 3.3%
      - 3.3%
+     - 3.2%
+     - 3.2%
    * - Sign-off total, whole run (mW)
      - 25.85
+     - not measured
+     - not measured
      - not measured
      - not measured
      - not measured
@@ -436,16 +460,22 @@ databases (r3's are kept for comparison). Both revisions draw from the same bump
      - 79.14
      - 79.70
      - 79.72
+     - 79.02
+     - 79.02
    * - of which memories, estimate (mW)
      - 38.80
      - 38.80
      - 38.81
      - 38.81
+     - 38.80
+     - 38.80
    * - Static IR drop, ``VDD`` and ``VSS``, sustained window, at most 2%
      - 7.14%, 8.15%
      - 1.79%, 1.55%
      - 1.80%, 1.55%
      - 1.80%, 1.55%
+     - 1.79%, 1.55%
+     - 1.79%, 1.55%
 
 Workload windows
 ~~~~~~~~~~~~~~~~
@@ -610,7 +640,8 @@ Static IR drop
 Sign-off computes the static drop at the power of its workload window, and its window is the
 sustained one, the block's normal state in service, which draws 3.07 times the whole-run average. The
 drop was measured at both windows on run r1's database, and at full load on the routed runs r3 and r5
-(run records g1, r3 and r5).
+(run records g1, r3 and r5), and on release 1.1's h1 (record h1_hold_repair.rst) and its release run
+m4.
 
 .. list-table::
    :header-rows: 1
@@ -640,13 +671,18 @@ drop was measured at both windows on run r1's database, and at full load on the 
      - sustained, 79.14
      - 1.79%
      - 1.55%
-   * - Current grid, bumps, routed r5 (revision A, signed off)
+   * - Current grid, bumps, routed r5 (release 1.0, revision A)
      - sustained, 79.70
      - 1.80%
      - 1.55%
+   * - Current grid, bumps, routed h1 (release 1.1, revision A)
+     - sustained, 79.02
+     - 1.79%
+     - 1.55%
 
 The worst nodes of r3 and r5 are the clock buffers of the stream 1 delay-line memories, at (40.23, 33.75) um
-for ``VDD`` and (49.032, 34.02) um for ``VSS``. Almost half of the sustained figure is memory power,
+for ``VDD`` and (49.032, 34.02) um for ``VSS``, and sign-off names the same two nodes in release run
+m4 (release 1.1). Almost half of the sustained figure is memory power,
 with Liberty's 28.30 mW counted on top of the 10.5 mW of the IR assumption, so the drop is an estimate
 and higher than the assumption alone would give.
 
@@ -760,8 +796,9 @@ compared:
   times the arcs, and the view script writes the model without port drivers. The arcs are therefore
   nominal and start from ideal ports, so the block is timed without derates and drivers as well, and the
   wrapper leaves both out. A chip's derates apply to the model's delay arcs but not to its setup and hold
-  arcs. At SS, sign-off's derates and BUFx4 drivers leave the sample inputs 145.9 ps of setup slack
-  against the model's 200.8 ps, and at FF 16.5 ps of hold slack against the model's 33.7 ps.
+  arcs. In release 1.1's revision A (run m4) at SS, sign-off's derates and BUFx4 drivers leave the
+  sample inputs 168.8 ps of setup slack against the model's 221.9 ps, and at FF 28.5 ps of hold slack
+  against the model's 48.2 ps.
 - The setup and hold arcs of an input include the capture clock's insertion delay, and the clock-to-output
   arc of an output the launch clock's. The model's clock pins also carry the insertion delay as
   ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which OpenSTA does not add to a path, so a
@@ -772,45 +809,52 @@ compared:
   budget plus the reference's arrival for an input and less it for an output. The arrival is measured in
   the block's session at the same corner, and both sides then count the budgets from the same instant.
   The mean arrivals below, without port drivers, are the offsets for a chip that times the model against
-  the budgets.
+  the budgets. They are those of release 1.1's final databases, measured by the model check of release
+  run m4, with release 1.0's (run b0's database, which rebuilt release 1.0's flow) beside them.
 - The clock-to-output arcs are built from the late arrival only. The model holds setup and hold arcs for
   the inputs at every corner, FF included, but no early clock-to-output delay, so a hold check at an
   output uses the late arrival. The check compares the model's output hold with the block's hold taken at
   the late arrival. At FF the model overstates hold at the outputs by the spread between early and late
-  launch: 6.1 ps on ``dac_data[30]``, 7.8 ps on ``rpt_ready`` and 4.7 ps on ``reg_ack``.
+  launch: in release 1.1's revision A (run m4) 6.0 ps on ``dac_data[30]``, 7.7 ps on ``rpt_ready`` and
+  4.6 ps on ``reg_ack``.
 - The reset pins are bounded at 500 ps with ``-ignore_clock_latency``, while their setup arcs subtract
-  the capture clock's insertion delay. The model overstates their slack by that delay, 83.0 ps at SS
-  and 50.8 ps at FF on ``core_rst_n``. The check reports them without comparing them, and the reset pins
+  the capture clock's insertion delay. The model overstates their slack by that delay, 83.3 ps at SS
+  and 51.4 ps at FF on ``core_rst_n`` in release 1.1's revision A (run m4). The check reports them without comparing them, and the reset pins
   rest on the block's own sign-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 22 26 26 26
 
-   * - Mean clock arrival, revision A
-     - SS
-     - TT
-     - FF
+   * - Mean clock arrival, SS / TT / FF
+     - 1.1, revision A
+     - 1.1, revision B
+     - 1.0, revision A (b0)
    * - ``core_clk``
-     - 248.5 ps
-     - 187.1 ps
-     - 152.5 ps
+     - 249.0 / 187.6 / 152.9 ps
+     - 249.3 / 187.8 / 153.1 ps
+     - 248.5 / 187.1 / 152.5 ps
    * - ``rpt_clk``
-     - 86.3 ps
-     - 64.8 ps
-     - 52.7 ps
+     - 85.9 / 64.5 / 52.4 ps
+     - 86.2 / 64.8 / 52.7 ps
+     - 86.3 / 64.8 / 52.7 ps
    * - ``reg_clk``
-     - 64.3 ps
-     - 49.3 ps
-     - 40.8 ps
+     - 63.5 / 48.7 / 40.2 ps
+     - 63.2 / 48.4 / 39.9 ps
+     - 64.3 / 49.3 / 40.8 ps
 
 The tolerance follows from the one respect in which the two sides still differ. With both timed at the
 same conditions, an input's setup and hold arcs give the block's figures to 0.01 ps. A clock-to-output
 arc, however, gives the port driver's delay for the external load lumped at the driver, while the block
 places the 10 fF behind the wire from the driver to the pin. In the Elmore approximation the two differ
 by at most the wire's resistance times the load. The largest resistance between an output's driver and
-its pin in revision A's SPEF is 0.98 kohm (``reg_rdata[3]``), which gives 9.8 ps at every corner, since
-the kit's extraction has one RC corner. The tolerance is therefore 10 ps, half the shift of the bad input.
+its pin in revision A's SPEF of run b0 is 0.98 kohm (``reg_rdata[3]``), which gives 9.8 ps at every
+corner, since the kit's extraction has one RC corner. The tolerance is therefore 10 ps, half the shift of
+the bad input. In release 1.1's SPEFs the largest is 0.97 kohm in revision A (``reg_ack``) and 1.02 kohm
+in revision B (``reg_rdata[3]``), so revision B's bound, 10.2 ps, lies 0.2 ps above the tolerance on that
+one output; the measured differences stay within 2.8 ps (run m4), and the tolerance is not changed in
+release 1.1. The resistances were summed along each output net's resistor tree from its driver to its
+port in the final SPEF by ``scripts/output_wire_resistance.py``.
 ``make model_check_bad`` copies the slow model with the clock-to-output arc of the block's worst DAC
 output moved 20 ps later, and must fail on the sample output group alone.
 
@@ -820,8 +864,10 @@ the loads aside, and each clock-to-output table added the load a second time. Th
 delays are 33 ps late at SS and 14 ps late at FF, so a chip that times hold against them sees that much
 more slack at the block's outputs than there is. The view script now reads the SPEF after the SDC, and
 its models pass, with every output group within 2.4 ps and every single output within 3.5 ps
-(``dac_data[42]`` at SS). The figures in this subsection are those of run b0's database, whose views
-were written both ways; the table below gives the models written the old way.
+(``dac_data[42]`` at SS). The figures of this paragraph and of the table below are those of run b0's
+database, whose views were written both ways; the table gives the models written the old way. Release
+1.1's models, written the new way, agree with the block within 2.7 ps per port group in revision A and
+2.8 ps in revision B at every corner (run m4).
 
 .. list-table::
    :header-rows: 1
@@ -869,9 +915,11 @@ arrival.
 Limits and open items
 ---------------------
 
-Revision A is signed off on run r5 and revision B on run r5b (SIGNOFF PASS for each), and release run m2
-rebuilt both from commit 46315bb with the same figures and SIGNOFF PASS with the release bars. Every open
-item below stands against revision A, and revision B inherits it unless it says otherwise.
+Release 1.1 (commit 2d0ae28) is signed off on run h1 for revision A and run h1b for revision B (SIGNOFF
+PASS for each), and release run m4 rebuilt both from that commit with the same files and figures and
+SIGNOFF PASS with the release bars. Release 1.0 (commit 46315bb) was signed off on runs r5 and r5b and
+rebuilt by release run m2; its figures stand beside release 1.1's. Every open item below stands against
+revision A, and revision B inherits it unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -881,47 +929,54 @@ item below stands against revision A, and revision B inherits it unless it says 
      - State
      - Shown by
    * - Hold at FF
-     - Met: +12.2 ps in func, +9.1 ps in shift on a scan input port's path. r3 had missed by 0.17 ps;
-       the pre-route hold margin is now 20 ps, derived from r2's and r3's routed results.
-     - run r5, design review P7
+     - Met: +11.4 ps in func and in shift in release 1.1 (release 1.0: +12.2 ps in func, +9.1 ps in
+       shift). The hold repair takes 10 ps for a scan hop within one clock leaf and 20 ps for every other
+       endpoint (specification, Hold repair).
+     - runs h1, m4; design review P7, H1 to H6
+   * - Hold cells
+     - 992 after the clock tree and 60 at global route, 1,052 in all, against release 1.0's 4,358; revision
+       B's ECO adds none (release 1.0: 35).
+     - runs b0, h1, h1b, m4
    * - Sample input registers
-     - 17.6 ps from core_clk's mean arrival at SS in revision A and 19.0 ps in revision B after its reroute
-       of every clock wire, against the design review's 35 ps and sign-off's 50 ps.
-     - runs r5 and r5b, own check and sign-off
+     - 17.9 ps from core_clk's mean arrival at SS in revision A and 18.9 ps in revision B after its reroute
+       of every clock wire (release 1.0: 17.6 and 19.0 ps), against the design review's 35 ps and
+       sign-off's 50 ps.
+     - runs h1, h1b, m4; own check and sign-off
    * - Revision B
-     - Signed off on run r5b. The ECO added 35 hold buffers on sample input paths and changed no other
-       cell (0.045% of the placed cells). Its whole detailed route took 62 minutes at 27.4 GB, and the
-       repair after it found nothing to mend.
-     - run r5b
+     - Signed off on run h1b. The ECO moved the report pins and changed no cell; its whole detailed route
+       took 3,162 s (the step 56 min 36 s, 27.2 GB) in release run m4, and the repair after it found nothing to mend.
+     - runs h1b, m4
    * - Hand-off views
-     - Both revisions' views are written by release run m2 (commit 46315bb) and listed in the manifest,
-       and ``make handoff_check`` matched every file of both. Its netlists, layouts and parasitics are
-       those of r5 and r5b; its database views carry another numbering of one cell class's access points
-       (the router's pin access depends on its threads), so a rebuild from a clean checkout may give
-       another checksum for the database view.
-     - release run m2
+     - Both revisions' views are written by release run m4 (commit 2d0ae28) and listed in the manifest,
+       and ``make handoff_check`` matched every file of both. Its databases, netlists, layouts and
+       parasitics are those of h1 and h1b to the byte. A rebuild may still give another checksum for the
+       database view, since the router's pin access numbers one cell class's access points in an order
+       that depends on its threads (release run m2).
+     - release runs m2, m4
    * - Release
-     - Release 1.0 is commit 46315bb: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout gave
-       SIGNOFF PASS with the release bars on both revisions (release notes).
-     - release run m2
+     - Release 1.1 is commit 2d0ae28: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout gave
+       SIGNOFF PASS with the release bars on both revisions (release notes). Release 1.0 is commit
+       46315bb (release run m2).
+     - release runs m2, m4
    * - Memory models
      - Typical Liberty only, with a 10% derate. Timing and power figures that include the memories are
        estimates, and the GDS references the memories without defining them.
      - kit
    * - Cell count
-     - 72,765 synthesized cells, 52% above the estimate of 48,000, and 81,679 after routing with the
-       hold buffers of the 20 ps margin.
-     - runs s1, s2, p5, r5
+     - 72,765 synthesized cells, 52% above the estimate of 48,000, and 78,521 after routing in release
+       1.1 (release 1.0: 81,679).
+     - runs s1, s2, p5, r5, h1
    * - Timing model
      - func mode only. The scan ports are constant in it, and shift is timed from the SDC and the
-       netlist.
+       netlist. No early clock-to-output arc (Checks of the views).
      - hand-off views
    * - Four-state simulation
      - Bits of the loop engine's fill count stay unknown through the core reset in the netlist, because
        the synthesized clear reads its own output. No output depends on them.
-     - runs r1 to r5
+     - runs r1 to r5, h1, m4
    * - Surviving mutants
-     - Two. A ``test_mode`` stuck-at on a ``scan_out`` gate whose other input is tied low until the
-       chains are stitched, and bit 2 of a 4-bit sum compared with 8, where only bit 3 decides. Neither
-       can change an output of the RTL.
-     - runs r1 to r5
+     - A ``test_mode`` stuck-at on a ``scan_out`` gate whose other input is tied low until the chains are
+       stitched, and bit 2 of a 4-bit sum compared with 8, where only bit 3 decides. Neither can change an
+       output of the RTL. Sign-off proved the second one equivalent in some runs and counted it as a
+       survivor in others, on the same RTL and bench (29 of 30, 96.7%, in h1's runs with the release bars, m3's revision A and m4's revision B; 28 of 30, 93.3%, in m3's revision B and m4's revision A).
+     - runs r1 to r5, h1, m3, m4

@@ -1,53 +1,193 @@
 Molalla-PRU release notes
 =========================
 
-Release 1.1 (candidate, not released)
---------------------------------------
+Release 1.1
+-----------
 
-Release 1.1 is not made: its release run, ``make signoff SIGNOFF_FLAGS=--release`` once from a clean
-checkout, has not yet run through. The first one, run m3 on commit 6df5ac6 (record
-``runs/m3_release.rst``), stopped with exit status 2 in revision B's last ECO step, because the Makefile
-called the flow's report and GDS goals in one sub-make and under the lanes of ``make signoff`` they
-started together; commit fdec7a3 runs them in order. Up to the stop m3 rebuilt attempt h1's final files
-byte for byte and gave revision A SIGNOFF PASS with the release bars; the rest, run by hand in the same
-clone, gave revision B SIGNOFF PASS with the release bars, with every recorded figure equal. Until a
-release run passes, release 1.0 below is the block's release. The candidate is the
-flow of commit 09ca846 from the clock tree on, built as attempt h1 (revision A) and h1b (revision B;
-record ``runs/h1_hold_repair.rst``), both signed off without the release bars and recorded in
-``runs/signoff.csv``. Its changes against release 1.0:
+Release 1.1 recovers the area and power that release 1.0's hold repair cost, with both revisions
+signed off again. Its function, RTL, testbench, pins, budgets and outline are release 1.0's.
+
+Release 1.1 is commit 2d0ae28 (tag ``release-1.1``). ``make signoff SIGNOFF_FLAGS=--release``, run once
+from a clean checkout of that commit with an empty work folder (release run m4, record
+``runs/m4_release.rst``), rebuilt both revisions from the committed files and gave SIGNOFF PASS with the
+release bars on both: revision A with 29 checks passing and revision B with 30. The own checks passed
+on both final databases, and the hand-off's model, abstract and netlist checks on both revisions' views,
+each failing on its bad input. Every final database, netlist, DEF, GDS (dates zeroed) and SPEF of the
+run is byte for byte that of the signed-off runs, h1 for revision A and h1b for revision B, and every
+recorded sign-off figure equals its row in ``runs/signoff.csv``. The figures below are therefore both
+those of h1 and h1b and of the release run.
+
+Its changes against release 1.0:
 
 - The scan chains are ordered leaf by leaf along the built clock tree, and the hold repair takes 10 ps
   for scan hops within one leaf and 20 ps for every other endpoint, with the kit's HB*xp67 hold cells
   (specification, Modes and scan and Hold repair; design review H1 to H6). Hold cells fall from 4,358
-  to 1,052 (at most 2,179 was the aim).
+  to 1,052 (the target was at most 2,179), and revision B's ECO changes no cell.
 - The Liberty views are written with the SPEF read after the SDC, so the 10 fF port load is no longer
   counted twice (Known problems of release 1.0); ``make model_check``, ``make lef_check`` and
   ``make netlist_check`` check each revision's models, abstract and netlist against its final database
   inside ``make signoff``.
-- ``make signoff`` runs two lanes of seven threads side by side where memory allows.
+- ``make signoff`` runs two lanes of seven threads side by side where memory allows, and runs the flow
+  goals of one sub-make in order (``-j1``) inside the lanes.
 - Sign-off's frozen check is no longer run by the project on broken copies of revision B.
 
 =================================================  ==========================  ==========================
-Figure                                             release 1.0 (m2)            candidate (h1, h1b)
+Figure                                             release 1.0 (r5, r5b, m2)   release 1.1 (h1, h1b, m4)
 =================================================  ==========================  ==========================
 standard cells after routing                       81,679                      78,521
 hold cells (after the tree + at global route)      4,082 + 276 = 4,358         992 + 60 = 1,052
+hold cells added by revision B's ECO               35                          0
 cell area, sign-off, A / B                         10,051 / 10,054 um2         9,854.7 / 9,854.7 um2
 standard-cell power at TT, A: full load and idle   40.812 and 1.337 mW         40.131 and 1.295 mW
 core_clk insertion and skew at SS, A               322.9 and 87.1 ps           316.5 and 77.9 ps
+core_clk insertion and skew at SS, B               322.0 and 85.3 ps           314.5 and 76.2 ps
 setup, func, SS / TT / FF, A                       +16.6 / +279.7 / +350.2 ps  +14.8 / +292.1 / +361.6 ps
 setup, func, SS / TT / FF, B                       +19.1 / +183.0 / +252.2 ps  +10.4 / +195.3 / +261.8 ps
 hold, func, SS / TT / FF, A                        +28.9 / +20.1 / +12.2 ps    +29.2 / +16.6 / +11.4 ps
 hold, shift, SS / TT / FF, A                       +25.0 / +16.1 / +9.1 ps     +29.2 / +16.6 / +11.4 ps
 hold, func, SS / TT / FF, B                        +32.0 / +22.6 / +11.6 ps    +29.3 / +16.6 / +11.4 ps
 hold, shift, SS / TT / FF, B                       +23.9 / +16.0 / +8.2 ps     +29.3 / +16.6 / +11.4 ps
-revision B's ECO                                   35 cells added (0.045%)     no cell changed (0%)
-route stage / revision B's route step              109 min 28 s / 85 min 11 s  80 min 42 s / 59 min 41 s
-peak memory of those steps                         29.3 / 27.5 GB              30.1 / 27.0 GB
+route step / B's route step, release runs          109 min 28 s / 85 min 11 s  88 min 53 s / 56 min 36 s
+peak memory of those steps                         29.3 / 27.5 GB              28.6 / 27.2 GB
 =================================================  ==========================  ==========================
 
-Release 1.0's figures are those of release run m2 and of ``runs/signoff.csv`` at commit 46315bb; the
-candidate's are of h1's and h1b's sign-off runs and own checks.
+Release 1.0's figures are those of runs r5 and r5b, which release run m2 gave again, and of
+``runs/signoff.csv`` at commit 46315bb; release 1.1's are of h1's and h1b's sign-off runs and own
+checks, which release run m4 gave again. The route times are those of the release runs m2 and m4.
+
+Release run
+~~~~~~~~~~~
+
+Run m4 (record ``runs/m4_release.rst``) ran from 2026-12-28 04:12 to 08:20 UTC on a fresh clone of
+2d0ae28 with an empty work folder, seven threads a lane, 4 h 7 min 52 s in all, and ended with exit
+status 0. Its steps, wall time and peak memory: synth 2 min 58 s (0.9 GB), floorplan 2 min 12 s, place
+10 min 33 s, cts 4 min 45 s, route 88 min 53 s (28.6 GB; global route 9 min 2 s, route stage 79 min
+35 s), final 4 min 29 s, views 2 min 21 s; then in two lanes revision A's sign-off 14 min 47 s (10.6 GB)
+beside its own checks 27 min 51 s; revision B's pins 1 min 35 s, repair and global route 1 min 22 s and
+route 56 min 36 s (27.2 GB) beside revision A's hand-off 7 min 57 s and view checks 4 min; revision B's
+final step 5 min 2 s, its sign-off 13 min 13 s beside its own checks 25 min 54 s, and its hand-off 8 min
+45 s and view checks 4 min 35 s.
+
+Its final databases, netlists, DEFs, GDS (dates zeroed) and SPEFs (without ``*DATE``) are those of h1
+and h1b byte for byte, and all 28 rows of its manifest equal h1's. The first release run of 1.1, m3 on
+commit 6df5ac6 (record ``runs/m3_release.rst``), had stopped with exit status 2 in revision B's final
+step, because the Makefile called the flow's report and GDS goals in one sub-make that under the lanes
+of ``make signoff`` started both together; commit fdec7a3 runs them in order, and m4 went through.
+
+Rebuilding the hand-off views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As for release 1.0 (below), on a checkout of commit 2d0ae28: ``make signoff SIGNOFF_FLAGS=--release``
+builds both revisions, signs them off and writes both hand-offs, in about 4 h 8 min on seven threads a
+lane. The manifest committed with the release names run m4 (``flow/results/asap7/molalla_pru/base`` and
+``.../revb``) and commit 2d0ae28 for every row. The views are those of release 1.0's list below, and the
+Liberty models are now checked against the block's own timing by ``make model_check`` (integration
+note, Checks of the views), the abstract against the final database by ``make lef_check`` and the
+netlist's ports, instances and connections by ``make netlist_check``.
+
+Known problems
+~~~~~~~~~~~~~~
+
+- Sign-off's equivalence proof of one mutant (bit 2 of a 4-bit sum compared with 8 in the loop engine,
+  where only bit 3 decides) does not always decide: the same RTL and bench gave 29 of 30 mutants caught
+  in some runs and 28 of 30 in others (29 of 30, 96.7%, in h1's runs with the release bars, m3's revision A and m4's revision B; 28 of 30, 93.3%, in m3's revision B and m4's revision A). Both figures are above the bar of 85%.
+- The four-state simulation keeps bits of the loop engine's fill count unknown through the core reset,
+  as in release 1.0; no output depends on them.
+- The scan shift, four-state and idle power own checks write their reports into one folder for both
+  revisions, so in ``make signoff`` revision B's reports of those replace revision A's; each check's
+  log stays apart, and each revision's verdict is printed when it runs.
+- The Liberty models hold no early clock-to-output arc, so a hold check at an output uses the late
+  arrival and overstates hold at FF by up to 7.8 ps (integration note, Checks of the views).
+
+Revision A
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - State
+   * - Signed-off run
+     - h1, the flow of commit 09ca846 from the clock tree on (the release commit builds it unchanged),
+       sign-off recorded in ``runs/signoff.csv``; rebuilt byte for byte by release run m4 (commit
+       2d0ae28)
+   * - Sign-off verdict
+     - SIGNOFF PASS, 28 checks passing on h1 (recorded); in release run m4, with ``--release``, SIGNOFF
+       PASS, 29 checks passing (frozen, antenna, rebuilt, levels and faults not applicable)
+   * - Own checks
+     - scan shift (16 chains), four-state simulation, SLVT share (0.19%), outline, clock tree and idle
+       power pass
+   * - Hold cells
+     - 992 after the tree and 60 at global route, 1,052 in all (release 1.0: 4,358)
+   * - Setup, func
+     - SS +14.8 ps, TT +292.1 ps, FF +361.6 ps
+   * - Hold, func / shift
+     - SS +29.2 / +29.2 ps, TT +16.6 / +16.6 ps, FF +11.4 / +11.4 ps
+   * - Port groups at SS, setup
+     - sample inputs +168.8 ps at 400 ps, DAC outputs +373.4 ps at 400 ps, report inputs +179.2 ps at
+       560 ps
+   * - Static IR drop at full load
+     - VDD 1.79%, VSS 1.55% at 79.0 mW
+   * - Sample port registers
+     - 17.9 ps from core_clk's mean arrival at SS (sign-off's bar 50 ps, design review 35 ps)
+   * - Clock tree at SS
+     - core_clk insertion 316.5 ps, skew 77.9 ps; clock-pin slew at TT 49.7 ps
+   * - Idle power
+     - 3.2% of full load, 1.295 of 40.131 mW of standard cells at TT (windows as in release 1.0,
+       activity from the workload run on the final netlist)
+   * - Die
+     - 193.968 x 125.280 um, 78,521 standard cells after routing, 9,854.7 um2 of cell area (sign-off)
+   * - Hand-off views
+     - written by release run m4 (``make handoff REVISION=A`` inside ``make signoff``) and listed in
+       ``handoff/MANIFEST.csv`` (run flow/results/asap7/molalla_pru/base, commit 2d0ae28); model,
+       abstract and netlist checks pass, every port group's model within 2.7 ps of the block
+
+Revision B
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - State
+   * - ECO
+     - ``make revb`` (``flow/eco_revb_pins.tcl``, ``flow/eco_revb.tcl``, ``flow/eco_revb_route.tcl``) on
+       revision A's final database
+   * - Signed-off run
+     - h1b, the same ECO on h1's final database, sign-off recorded in ``runs/signoff.csv`` under
+       molalla_pru_revb; rebuilt byte for byte by release run m4 (commit 2d0ae28)
+   * - Sign-off verdict
+     - SIGNOFF PASS, 29 checks passing on h1b (recorded); in release run m4, with ``--release``,
+       SIGNOFF PASS, 30 checks passing (antenna, rebuilt, levels and faults not applicable)
+   * - Own checks
+     - scan shift (16 chains), four-state simulation, SLVT share (0.19%), outline, clock tree and idle
+       power pass
+   * - Changed pins
+     - the 68 report pins only, on M5 at the north edge
+   * - Changed cells
+     - none: every port group kept its margin at revision B's budgets, so the repair opened no path
+       (release 1.0: 35 hold buffers added, 0.045%)
+   * - Setup, func
+     - SS +10.4 ps, TT +195.3 ps, FF +261.8 ps
+   * - Hold, func / shift
+     - SS +29.3 / +29.3 ps, TT +16.6 / +16.6 ps, FF +11.4 / +11.4 ps
+   * - Port groups at SS, setup
+     - sample inputs +68.6 ps at 500 ps, DAC outputs +294.4 ps at 480 ps, report inputs +180.2 ps at
+       560 ps
+   * - Static IR drop at full load
+     - VDD 1.79%, VSS 1.55% at 79.0 mW
+   * - Sample port registers
+     - 18.9 ps from core_clk's mean arrival at SS (revision A 17.9 ps)
+   * - Clock tree at SS
+     - core_clk insertion 314.5 ps, skew 76.2 ps; clock-pin slew at TT 51.7 ps
+   * - Idle power
+     - 3.2% of full load, 1.295 of 40.130 mW of standard cells at TT
+   * - Hand-off views
+     - written by release run m4 (``make handoff REVISION=B`` inside ``make signoff``) and listed in
+       ``handoff/MANIFEST.csv`` (run flow/results/asap7/molalla_pru/revb, commit 2d0ae28); model,
+       abstract and netlist checks pass, every port group's model within 2.8 ps of the block
 
 Release 1.0
 -----------
