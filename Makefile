@@ -448,3 +448,33 @@ revb_eco:
 
 revb_signoff: revb
 	signoff run signoff/$(TOP)_revb.toml -D flow=$(FLOW_NAME) $(SIGNOFF_FLAGS) -j $(NUM_CORES)
+
+# Revisions C and D: the saturation counts, as an ECO on revisions A's and B's routed databases. The
+# RTL, reference model and testbench of the change are patches in eco/, applied to a copy under
+# build/eco/source, which eco/design.json names.
+ECO_SOURCE = $(CURDIR)/build/eco/source
+ECO_PATCHES = rtl model tb
+
+.PHONY: eco_source eco_function
+
+eco_source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model design.json $(ECO_SOURCE)/
+	for part in $(ECO_PATCHES); do \
+		test ! -f eco/$$part.patch || patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch -s < eco/$$part.patch || exit 1; \
+	done
+
+eco_function: eco_source
+	signoff run signoff/$(TOP)_revc.toml --only design,bench -j $(NUM_CORES)
+
+# the patched RTL synthesized as revision A's was, the reference netlist of revisions C and D
+ECO_WORK = $(CURDIR)/build/eco/flow
+ECO_SYNTH = $(ECO_WORK)/results/asap7/$(TOP)/base/1_2_yosys.v
+
+.PHONY: eco_synth
+
+# reads the copy that make eco_source made
+eco_synth:
+	test -f $(ECO_SOURCE)/rtl/saturation_counter.sv
+	$(STEP) eco_synth $(ORFS) WORK_HOME=$(ECO_WORK) VERILOG_FILES="`echo $(ECO_SOURCE)/rtl/*.sv`" synth

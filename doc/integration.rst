@@ -146,6 +146,26 @@ every run of this outline.
      - as revision A
      - as revision A
 
+Revisions C and D
+~~~~~~~~~~~~~~~~~
+
+Revisions C and D keep the pins, outline, port budgets and clock tree of revisions A and B and add the
+saturation counts SATCOUNT0 and SATCOUNT1 and the revision field of ID (interface specification,
+Registers). Software tells the revisions apart by ID[11:8], which reads 0 in A and B and 1 in C and D.
+Neither revision is built yet, so no figure of them is given here.
+
+Each is an ECO on the routed database of its start revision. The change is taken from the patched RTL,
+which is synthesized as revision A's was. The ECO adds the 24 count flip-flops on leaf nets of the free
+core_clk tree, and the two clip flags on leaf nets of the precoder gate's tree beside the output data
+registers. No clock cell is added, removed, resized or moved. The new flip-flops are scan flip-flops
+stitched into the core chains next to them, so the chains' lengths change and the scan shift check
+follows the ECO's own chain record. At most 2% of the start's instances may be added, resized or moved.
+
+The register port's worst setup path, ``command_address[9]`` to the loop engine's ``delay_value[9]``,
+starts at the address register that the new read decode also reads. Its slack is +14.8 ps in revision
+A and +10.4 ps in revision B, so the decode's new loads on the address register's outputs go behind one
+buffer, and the ECO's repair may size only cells of the changed logic and their drivers.
+
 Clocks
 ------
 

@@ -228,7 +228,8 @@ Registers
 ---------
 
 ``reg_addr`` addresses 32-bit words. Reserved bits read 0, writes to read-only registers and fields are
-ignored, and every address not listed reads 0 and ignores writes.
+ignored, and every address not listed reads 0 and ignores writes. RW is read and write, RO read-only,
+and RC read-only and cleared by the read, as given under Saturation counts.
 
 .. list-table::
    :header-rows: 1
@@ -242,8 +243,9 @@ ignored, and every address not listed reads 0 and ignores writes.
    * - 0x000
      - ID
      - RO
-     - 0x4D50_0000 with TAPS in [3:0]
-     - 0x4D50_0004
+     - 0x4D50_0000 with TAPS in [3:0] and the register-set revision REV in [11:8]: 0 in revisions A and B,
+       1 in revisions C and D
+     - 0x4D50_0003 (A, B), 0x4D50_0103 (C, D)
    * - 0x001
      - CTRL
      - RW
@@ -270,6 +272,17 @@ ignored, and every address not listed reads 0 and ignores writes.
      - REPORTS
      - RO
      - [31:0] reports accepted by the engine since the core reset
+     - 0x0
+   * - 0x006
+     - SATCOUNT0
+     - RC
+     - Revisions C and D: [11:0] output words with ``dac_valid`` set in which at least one component of
+       antenna 0 was clipped, stopping at 4,095. Reserved in revisions A and B
+     - 0x0
+   * - 0x007
+     - SATCOUNT1
+     - RC
+     - The same for antenna 1
      - 0x0
    * - 0x008
      - DELAY0
@@ -327,6 +340,19 @@ ignored, and every address not listed reads 0 and ignores writes.
 and the whole matrix from the current loop state. Report number c since the core reset is stored
 in history entry (c-1) mod 256. The memory contents have no reset and survive every reset. The tap
 registers and the matrix register have no reset either.
+
+Saturation counts
+~~~~~~~~~~~~~~~~~
+
+SATCOUNT0 and SATCOUNT1 exist in revisions C and D, where ID[11:8] reads 1. A component is clipped when
+its value before the saturation to 10 bits lies outside -512 to 511 (specification, Precoder). The count
+of antenna r rises by one at each core_clk edge at which a word enters the output register with
+``dac_valid`` set and at least one of antenna r's four components in it clipped (two samples, I and Q).
+Words with ``dac_valid`` low are never counted. A count stops at 4,095 and never wraps.
+
+A read returns the count and clears it at the same core_clk edge, so every rise is seen by exactly one
+read. A write to either address is ignored. The core reset clears both counts, and the register reset
+alone does not.
 
 64-bit tables
 ~~~~~~~~~~~~~
@@ -411,6 +437,12 @@ Order between a report and a register access is otherwise free.
    * - loop state reads (DELAY, PHASE, FREQ, TFREQ, REPORTS, STATUS)
      - register read and a report
      - The read returns the register's value before or after the report's update, never a mix.
+   * - SATCOUNT0, SATCOUNT1
+     - register read and a clipped word entering the output register
+     - The read takes the count before the word's rise, and the count is 1 after the edge. A word counted
+       one edge before the read is in the read's value, and one counted one edge after it is in the next
+       read's value. A count at 4,095 stays at 4,095 until it is read, and a rise at the read's edge
+       then leaves 1.
    * - MUTE
      - CTRL write and samples in flight
      - MUTE acts at the input register and the output register at the same edge. Words captured before
@@ -427,7 +459,8 @@ Resets in mid-transfer
 A register request that has not been acknowledged when ``reg_rst_n`` or ``core_rst_n`` falls is dropped
 and gets no acknowledge, unless the core side has already completed it. Such a request can still be
 acknowledged at the first or second reg_clk edge after the fall, and its access is complete. A write of a
-dropped request may or may not have taken effect. The master lowers ``reg_req`` and raises it again after
+dropped request may or may not have taken effect, and a dropped read of SATCOUNT0 or SATCOUNT1 may or
+may not have cleared its count. The master lowers ``reg_req`` and raises it again after
 the reset pin has risen. A request raised while a reset is asserted, or at any time after it, is served
 once both sides of the handshake are out of reset, and the first such request is acknowledged within 8
 reg_clk cycles of the later of reset release and the edge that samples ``reg_req`` high. Control registers

@@ -440,7 +440,8 @@ Address        Contents
 0xA00-0xAFF    sin/cos table, one address per entry
 =============  ========================================================
 
-Other addresses read 0 and ignore writes. The fields, reset values and access rules are in the interface
+In revisions C and D, addresses 0x006 and 0x007 hold the saturation counts (Revisions C and D). Other
+addresses read 0 and ignore writes. The fields, reset values and access rules are in the interface
 specification.
 
 Clocks and resets
@@ -836,6 +837,45 @@ most 2% of the instances are added, resized or moved. Revision B is proved equiv
 netlist and signed off against the same limits with its own budgets. The flow holds the sample ports to
 revision B's budgets from the first placement, so the ECO does not depend on the frozen tree.
 
+Revisions C and D
+~~~~~~~~~~~~~~~~~
+
+Revisions C and D add two saturation counters to revisions A and B, so that the link monitor can see how
+often the precoder clips each antenna's output and set the transmit back-off. Revision C is revision A
+with the change and revision D is revision B with the change, each made as an ECO script on its start
+revision's routed database. Pins, port budgets, outline and clock tree are those of the start revision.
+Apart from the two counters and the revision field of ID, the function is that of revisions A and B:
+latency, throughput, ports and every other register are unchanged.
+
+A component is clipped when the value that enters sat_10 (Precoder) lies outside -512 to 511. At edge
+10 the precoder registers, beside each antenna's 40 output bits, one clip flag per antenna, the OR of
+the clip conditions of that antenna's four components (two samples, I and Q). At edge 11, when the word
+enters the output register with ``dac_valid`` set, the saturation count of each antenna whose clip flag
+is set rises by one. A word that leaves invalid, because of MUTE or a core reset, or that arrives while
+the precoder's valid is low, is not counted.
+
+Each count is 12 bits wide and stops at 4,095. It never wraps. At full clipping the stop is reached in
+4,095 cycles, which the testbench reaches within its run time (Verification). The counts are on the
+free-running core_clk, since a read must clear them while the precoder's gate is closed, and the clip
+flags are on the precoder's gate with the output data.
+
+A register read of SATCOUNT0 or SATCOUNT1 is read-to-clear. In the core_clk cycle in which the register
+port's core side decodes the read, it takes the count into its read data and the count is cleared at
+the same edge. If the count rises at that edge, it becomes 1, so no rise is lost between the read and
+the clear. A write to either address is ignored and does not clear it. The core reset clears both
+counts, and a register reset alone leaves them as they are. A read dropped by a reset (interface
+specification, Resets in mid-transfer) may or may not have cleared its count.
+
+ID gains a revision field in bits 11:8, which read 0 in revisions A and B. It is 1 in revisions C and D,
+so software reads SATCOUNT0 and SATCOUNT1 only where ID[11:8] is at least 1. At TAPS = 3, ID reads
+0x4D50_0003 in revisions A and B and 0x4D50_0103 in revisions C and D.
+
+The change is small against the block: 26 flip-flops (24 count bits and 2 clip flags) and their logic,
+a read multiplexer input for bits 11:0 at two addresses and one ID bit. The RTL and testbench of
+revisions A and B stay as they are, so that the flow rebuilds them; the change to RTL, reference model
+and testbench is a patch that the build applies to a copy. The ECO and its limits are described in the
+integration note.
+
 Verification
 ------------
 
@@ -861,6 +901,10 @@ bursts             bursts and gaps with different and odd delays on the two stre
                    complete at the output
 averaging          changes of N in mid-run and after each reset, sums compared report by report
 model              the model's vectors for the sample path and the loop path
+saturation         revisions C and D only: clipping on each antenna alone and on both, counts against
+                   the testbench's own count of clipped words, the stop at 4,095, read-to-clear with a
+                   rise in the read's cycle, writes ignored, ID's revision field, and the core reset
+                   clearing the counts
 =================  ==================================================================================
 
 Vector files
