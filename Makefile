@@ -106,7 +106,7 @@ signoff_step_a:
 	$(STEP) signoff_a signoff run signoff/$(TOP).toml -D flow=$(FLOW_NAME) $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 
 own_checks_step_a:
-	$(STEP) own_checks_a $(MAKE) --no-print-directory own_checks
+	$(STEP) own_checks_a $(MAKE) --no-print-directory own_checks CHECKS=$(CURDIR)/build/checks/reva
 
 signoff_step_b:
 	$(STEP) signoff_b signoff run signoff/$(TOP)_revb.toml -D flow=$(FLOW_NAME) $(SIGNOFF_FLAGS) -j $(NUM_CORES)
@@ -187,15 +187,15 @@ clean:
 
 # own checks on the final database
 
-SCAN_SHIFT_BAD = $(CURDIR)/build/checks/scan_shift_bad
-XPROP_BAD = $(CURDIR)/build/checks/xprop_bad
+SCAN_SHIFT_BAD = $(CHECKS)/scan_shift_bad
+XPROP_BAD = $(CHECKS)/xprop_bad
 
 # The chains are stitched in placement and recorded in the flow's own reports; revision B keeps them.
 SCAN_CHAINS = $(WORK_HOME)/reports/asap7/$(TOP)/base/scan_chains.txt
 
 scan_shift:
 	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) ODB=$(FINAL)/6_final.odb SCAN_CHAINS=$(SCAN_CHAINS) \
-		$(OPENROAD) scripts/scan_shift.tcl
+		REPORT_DIR=$(CHECKS)/scan_shift $(OPENROAD) scripts/scan_shift.tcl
 
 # a copy with one stage out of shift, a constant shifted in, two stages swapped and a clock gate
 # without its test enable, each of which must fail
@@ -213,7 +213,7 @@ scan_shift_bad:
 	grep -q "^FAIL  chain 12 .* stitch recorded" $(SCAN_SHIFT_BAD)/check.log
 
 xprop:
-	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) ODB=$(FINAL)/6_final.odb \
+	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) ODB=$(FINAL)/6_final.odb REPORT_DIR=$(CHECKS)/xprop \
 		$(OPENROAD) scripts/xprop.tcl
 
 # a copy whose reg_ack register has lost its synchronous reset, which must fail
@@ -270,7 +270,7 @@ clock_tree_bad:
 IDLE_POWER_BAD = $(CHECKS)/idle_power_bad
 
 idle_power:
-	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) $(OPENROAD) scripts/idle_power.tcl
+	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) REPORT_DIR=$(CHECKS)/idle_power $(OPENROAD) scripts/idle_power.tcl
 
 # a netlist copy whose precoder and stream clock gates never close, which must fail on the idle ratio
 idle_power_bad:
@@ -466,7 +466,7 @@ eco_source:
 	done
 
 eco_function: eco_source
-	signoff run signoff/$(TOP)_revc.toml --only design,bench -j $(NUM_CORES)
+	$(MAKE) --no-print-directory eco_function_only
 
 # the patched RTL synthesized as revision A's was, the reference netlist of revisions C and D
 ECO_WORK = $(CURDIR)/build/eco/flow
@@ -478,3 +478,20 @@ ECO_SYNTH = $(ECO_WORK)/results/asap7/$(TOP)/base/1_2_yosys.v
 eco_synth:
 	test -f $(ECO_SOURCE)/rtl/saturation_counter.sv
 	$(STEP) eco_synth $(ORFS) WORK_HOME=$(ECO_WORK) VERILOG_FILES="`echo $(ECO_SOURCE)/rtl/*.sv`" synth
+
+# CI's function checks of revisions C and D, on the patched copy
+eco_ci: eco_source
+	python3 -m pytest -q $(ECO_SOURCE)/model
+	$(MAKE) --no-print-directory eco_function_only
+
+.PHONY: eco_ci eco_function_only ci_function_lane ci_flow_lane
+
+eco_function_only:
+	signoff run signoff/$(TOP)_revc.toml --only design,bench -j $(NUM_CORES)
+
+# CI in two lanes: the function checks of every revision beside the flow through global placement
+ci_function_lane:
+	$(MAKE) --no-print-directory -j1 function eco_ci
+
+ci_flow_lane:
+	$(MAKE) --no-print-directory -j1 check floorplan_check
