@@ -7,7 +7,8 @@ architecture changes made since, each reviewed against the case that it answers.
 faults found by a review of those architecture changes. Rows P1 to P6 are the findings of the review of
 the first full pass (run r1), and P7 to P9 findings of the closing runs r3 to r5. Rows G1 to G5 are the faults found by the review of the power analysis
 change, which judges static IR drop at the sustained window and feeds the grid through bumps. Rows H1
-to H6 are the faults found by the review of the scan order and hold repair change of release 1.1. Bench runs
+to H6 are the faults found by the review of the scan order and hold repair change of release 1.1. Rows
+E1 to E11 are the faults and ambiguities found by the review of revisions C and D. Bench runs
 are named as in the specification (Verification).
 
 .. list-table::
@@ -394,3 +395,81 @@ are named as in the specification (Verification).
      - The repair runs with the SS and FF corners loaded and keeps the 15 ps setup margin at SS for each
        insertion (the flow's CORNERS). The Hold repair section says so.
      - attempt h1 global route setup estimate, sign-off setup at SS
+   * - E1
+     - A count at 4,095 is read at the edge at which a clipped valid word enters the output register. One
+       text said the count becomes 1 "if it rises", which a stopped count does not, and the other said 1.
+     - medium
+     - The outcome is tied to the word, not to the rise: the count is 1 after the edge whatever it stood
+       at. It is given once, in the interface specification.
+     - bench run saturation (stop, then a read with words flowing); model test of the stop
+   * - E2
+     - A register reset drops a read after the core side has cleared the count, so those rises reach no
+       read, against the text "every rise is seen by exactly one read".
+     - low
+     - The interface specification says at most one read, and exactly one unless a reset clears the
+       count or drops the read that cleared it.
+     - interface specification, Saturation counts
+   * - E3
+     - The decode of 0x006 and 0x007 needs address bit 9 (0x206 must read 0), the start of the worst
+       setup path at +10.4 ps in revision B, and the new read inputs deepen the tree to the read data
+       register.
+     - medium
+     - The ECO puts the decode's new loads on the address register outputs behind one buffer and
+       merges the count bits late in the read multiplexer; the slack of both paths is reported after
+       the ECO.
+     - open: revisions C and D not yet built
+   * - E4
+     - Counters on the DAC output registers' leaves at the east edge would load those leaves, with the
+       tree frozen, under revision D's tighter output budget, and run 24 count bits 150 um to the
+       register port.
+     - medium
+     - The counters go on free core_clk leaves near the register port's core side, so only the two rise
+       strobes cross the die; the clock tree report runs again on C and D.
+     - open: revisions C and D not yet built
+   * - E5
+     - The saturation run as planned had no register reset alone keeping the counts, no read dropped by
+       each reset, no MUTE with clipped words in flight, no read in the first cycle after each reset and
+       no values at exactly 511, -512, 512 and -513.
+     - medium
+     - These cases are asked of the saturation run; the cases that it does not reach are listed as open.
+     - bench run saturation; model tests of the bounds and of MUTE
+   * - E6
+     - The plan named no equivalence reference for C and D and did not say that the idle power, scan
+       shift and four-state checks are repeated on them; the free-running register lists left out the
+       counters.
+     - low
+     - The specification names the patched RTL's synthesis as the reference of both, the checks run on
+       each, and the counts are among the free-running registers in C and D.
+     - specification, Revisions C and D
+   * - E7
+     - The specification repeated the register rules of the interface specification, which is how E1
+       arose.
+     - low
+     - The read-to-clear rules stand only in the interface specification.
+     - interface specification, Saturation counts
+   * - E8
+     - A 12-bit count stops after 4.1 us at full clipping and after 41 ms at one clipped word in 10,000,
+       and the plan gave no read interval.
+     - low
+     - The specification gives the 40 ms read interval and says that 4,095 reads as at least 4,095. The
+       width keeps the stop within the testbench's run time.
+     - specification, Revisions C and D
+   * - E9
+     - The read's clearing edge is internal and moves by about one core_clk cycle against the ports, so a
+       testbench could not predict each read's value exactly.
+     - low
+     - The interface specification bounds the edge between the sampling of the request and the rise of
+       the acknowledge, and says that the reads add up to the words counted.
+     - bench run saturation (sum of reads against the bench's own count)
+   * - E10
+     - "Clipped" could be read as the rounded value out of range, as an output on the rail, or as the
+       unrounded sum out of range.
+     - low
+     - The specification names the rounded value (sum + 2^16) >> 17 and says that an in-range 511 or -512
+       is not clipped.
+     - model test of the bounds
+   * - E11
+     - The 2% bound of revision D could be counted against B's database or against A's with B's edits.
+     - low
+     - Each ECO counts against its own start database: A's for C, B's for D.
+     - sign-off goal changed_cells_pct of each revision

@@ -156,7 +156,8 @@ Neither revision is built yet, so no figure of them is given here.
 
 Each is an ECO on the routed database of its start revision. The change is taken from the patched RTL,
 which is synthesized as revision A's was. The ECO adds the 24 count flip-flops on leaf nets of the free
-core_clk tree, and the two clip flags on leaf nets of the precoder gate's tree beside the output data
+core_clk tree near the register port's core side, whose read multiplexer takes the 24 count bits, so
+that only the two rise strobes cross the die, and the two clip flags on leaf nets of the precoder gate's tree beside the output data
 registers. No clock cell is added, removed, resized or moved. The new flip-flops are scan flip-flops
 stitched into the core chains next to them, so the chains' lengths change and the scan shift check
 follows the ECO's own chain record. At most 2% of the start's instances may be added, resized or moved.

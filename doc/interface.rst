@@ -350,9 +350,16 @@ of antenna r rises by one at each core_clk edge at which a word enters the outpu
 ``dac_valid`` set and at least one of antenna r's four components in it clipped (two samples, I and Q).
 Words with ``dac_valid`` low are never counted. A count stops at 4,095 and never wraps.
 
-A read returns the count and clears it at the same core_clk edge, so every rise is seen by exactly one
-read. A write to either address is ignored. The core reset clears both counts, and the register reset
-alone does not.
+A read returns the count and clears it at the same core_clk edge. A clipped valid word entering the
+output register at that edge is not in the read's value and leaves the count at 1, also when the count
+stood at 4,095. Every rise is therefore seen by at most one read, and by exactly one unless a core reset
+clears the count first or a reset drops the read that cleared it. A write to either address is ignored.
+The core reset clears both counts, and the register reset alone does not.
+
+The clearing edge is internal. It lies after the reg_clk edge that first samples ``reg_req`` high and
+before ``reg_ack`` rises, and a SATCOUNT read does not wait for the loop engine. A read's value therefore
+lies between the count at the first of these times and the count at the second, and the values of all
+reads add up to the words counted.
 
 64-bit tables
 ~~~~~~~~~~~~~

@@ -17,12 +17,18 @@ run is byte for byte that of the signed-off runs, h1 for revision A and h1b for 
 recorded sign-off figure equals its row in ``runs/signoff.csv``. The figures below are therefore both
 those of h1 and h1b and of the release run.
 
+The signed-off runs were recorded at commit f7d4ac9. Revision A was signed off with
+``signoff run signoff/molalla_pru.toml -D flow=flow_h1 --record`` on attempt h1's final database, and
+revision B with ``signoff run signoff/molalla_pru_revb.toml -D flow=flow_h1 --record`` on run h1b,
+revision B's ECO on that database.
+
 Its changes against release 1.0:
 
 - The scan chains are ordered leaf by leaf along the built clock tree, and the hold repair takes 10 ps
   for scan hops within one leaf and 20 ps for every other endpoint, with the kit's HB*xp67 hold cells
   (specification, Modes and scan and Hold repair; design review H1 to H6). Hold cells fall from 4,358
-  to 1,052 (the target was at most 2,179), and revision B's ECO changes no cell.
+  to 1,052 (the target was at most 2,179), and revision B's ECO changes no cell. The breakdown behind
+  the change is ``runs/b0_hold_breakdown.rst`` and the attempt ``runs/h1_hold_repair.rst``.
 - The Liberty views are written with the SPEF read after the SDC, so the 10 fF port load is no longer
   counted twice (Known problems of release 1.0); ``make model_check``, ``make lef_check`` and
   ``make netlist_check`` check each revision's models, abstract and netlist against its final database
@@ -60,19 +66,48 @@ Release run
 
 Run m4 (record ``runs/m4_release.rst``) ran from 2026-12-28 04:12 to 08:20 UTC on a fresh clone of
 2d0ae28 with an empty work folder, seven threads a lane, 4 h 7 min 52 s in all, and ended with exit
-status 0. Its steps, wall time and peak memory: synth 2 min 58 s (0.9 GB), floorplan 2 min 12 s, place
-10 min 33 s, cts 4 min 45 s, route 88 min 53 s (28.6 GB; global route 9 min 2 s, route stage 79 min
-35 s), final 4 min 29 s, views 2 min 21 s; then in two lanes revision A's sign-off 14 min 47 s (10.6 GB)
-beside its own checks 27 min 51 s; revision B's pins 1 min 35 s, repair and global route 1 min 22 s and
-route 56 min 36 s (27.2 GB) beside revision A's hand-off 7 min 57 s and view checks 4 min; revision B's
-final step 5 min 2 s, its sign-off 13 min 13 s beside its own checks 25 min 54 s, and its hand-off 8 min
-45 s and view checks 4 min 35 s.
+status 0. No other flow, sign-off or CI job ran beside it. Revision A was signed off with
+``signoff run signoff/molalla_pru.toml -D flow=flow --release`` and revision B with
+``signoff run signoff/molalla_pru_revb.toml -D flow=flow --release``, and ``make handoff_check`` matched
+all 14 manifest rows of each revision. Its steps, wall time and peak memory:
 
-Its final databases, netlists, DEFs, GDS (dates zeroed) and SPEFs (without ``*DATE``) are those of h1
-and h1b byte for byte, and all 28 rows of its manifest equal h1's. The first release run of 1.1, m3 on
-commit 6df5ac6 (record ``runs/m3_release.rst``), had stopped with exit status 2 in revision B's final
-step, because the Makefile called the flow's report and GDS goals in one sub-make that under the lanes
-of ``make signoff`` started both together; commit fdec7a3 runs them in order, and m4 went through.
+===============  ===========  ===========  ===============  ===========  ===========
+Step             Wall time    Peak memory  Step             Wall time    Peak memory
+===============  ===========  ===========  ===============  ===========  ===========
+synth            2 min 58 s   0.9 GB       revb_pins        1 min 35 s   2.1 GB
+floorplan        2 min 12 s   1.2 GB       revb_grt         1 min 22 s   2.4 GB
+place            10 min 33 s  1.8 GB       revb_route       56 min 36 s  27.2 GB
+cts              4 min 45 s   1.9 GB       revb_final       5 min 2 s    3.2 GB
+route            88 min 53 s  28.6 GB      signoff_b        13 min 13 s  10.6 GB
+final            4 min 29 s   3.2 GB       own_checks_b     25 min 54 s  2.6 GB
+views            2 min 21 s   1.4 GB       handoff_b        8 min 45 s   1.4 GB
+signoff_a        14 min 47 s  10.6 GB      model_check_b    3 min 53 s   1.4 GB
+own_checks_a     27 min 51 s  2.6 GB       lef_check_b      3 s          0.3 GB
+handoff_a        7 min 57 s   1.4 GB       netlist_check_b  39 s         0.6 GB
+model_check_a    3 min 20 s   1.4 GB
+lef_check_a      3 s          0.3 GB
+netlist_check_a  36 s         0.6 GB
+===============  ===========  ===========  ===============  ===========  ===========
+
+After the views the steps ran in two lanes: A's sign-off beside A's own checks, then B's pins, global
+route and route beside A's hand-off and view checks, then B's final step, B's sign-off beside B's own
+checks, and B's hand-off and view checks. The route step holds global route (9 min 2 s) and the route
+stage (79 min 35 s), whose route repair swapped one cell to SLVT and routed again (second detailed
+route 1,285 s).
+
+Compared with the signed-off runs by sha256 (``scripts/compare_runs.py``), revision A's databases from
+synthesis to the clock tree and from the route guide to the final database, its netlist, DEF, GDS (dates
+zeroed) and SPEF (without ``*DATE``) are h1's byte for byte, and all of revision B's results are h1b's.
+Only the global-route database differs, by 24 bytes, in the access-point numbering of one cell class,
+which the route stage then makes again in h1's order. The SDCs hold the register file's two derates in
+another order, and the synthesized netlist names the checkout's folder in its ``src`` attributes. All 28
+rows of the run's manifest equal h1's (``runs/h1_handoff_manifest.csv``). Of all the reports' figures
+only the RTL bench's time and the mutant score differ from release run m3's (Known problems).
+
+The first release run of 1.1, m3 on commit 6df5ac6 (record ``runs/m3_release.rst``), had stopped with
+exit status 2 in revision B's final step, because the Makefile called the flow's report and GDS goals in
+one sub-make that under the lanes of ``make signoff`` started both together; commit fdec7a3 runs them in
+order, and m4 went through.
 
 Rebuilding the hand-off views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -97,7 +132,8 @@ Known problems
   revisions, so in ``make signoff`` revision B's reports of those replace revision A's; each check's
   log stays apart, and each revision's verdict is printed when it runs.
 - The Liberty models hold no early clock-to-output arc, so a hold check at an output uses the late
-  arrival and overstates hold at FF by up to 7.8 ps (integration note, Checks of the views).
+  arrival and overstates hold at FF by up to 7.7 ps on ``rpt_ready`` in run m4 (integration note,
+  Checks of the views).
 
 Revision A
 ~~~~~~~~~~
@@ -198,25 +234,39 @@ database that moves the report bus to the west end of the north edge and tighten
 budget to 500 ps and the DAC output budget to 480 ps. Pins, clocks, budgets, supply and scan are given
 in the integration note.
 
-Release 1.0 is commit 46315bb. ``make signoff SIGNOFF_FLAGS=--release``, run once from a clean checkout
-of that commit with an empty work folder (run m2, record ``runs/m2_release.rst``), rebuilt both revisions
-from the committed files and gave SIGNOFF PASS with the release bars on both: revision A with 29 checks passing and
-revision B with 30. The own checks passed on both final databases, and each failed on its bad input.
-Every database, netlist and GDS of the run is byte for byte that of the signed-off runs, r5 for
-revision A and r5b for revision B, apart from the differences listed in the record, none of which
-reaches the layout, and every sign-off figure equals the recorded one. The figures below are therefore
-both those of the release run and of r5 and r5b.
+Release 1.0 is commit 46315bb (tag ``release-1.0``). ``make signoff SIGNOFF_FLAGS=--release``, run once
+from a clean checkout of that commit with an empty work folder (run m2, record ``runs/m2_release.rst``),
+rebuilt both revisions from the committed files and gave SIGNOFF PASS with the release bars on both:
+revision A with 29 checks passing and revision B with 30. The own checks passed on both final databases,
+and each failed on its bad input. Every database, netlist and GDS of the run is byte for byte that of the
+signed-off runs, r5 for revision A and r5b for revision B, apart from the differences listed in the
+record, none of which reaches the layout, and every sign-off figure equals the recorded one. The figures
+below are therefore both those of the release run and of r5 and r5b.
+
+Revision A was signed off on run r5 (record ``runs/r5_closing.rst``) and revision B on run r5b (record
+``runs/r5b_revision_b.rst``). The hold margin of 20 ps cost 2,797 cells and 203 um2 against run r3
+(design review P7), which release 1.1 recovered. Release 1.0's layout (run r5) is ``runs/routed.png``.
 
 Release run
 ~~~~~~~~~~~
 
 Run m2 (record ``runs/m2_release.rst``) ran from 2026-12-26 21:20 to 2026-12-27 03:43 UTC on a fresh clone of
 46315bb with an empty work folder, seven threads, 6 h 22 min 41 s in all, and ended with exit status 0.
-Its steps, wall time and peak memory: synth 4 min 19 s (0.9 GB), floorplan 2 min 49 s, place 12 min
-10 s, cts 6 min 50 s, route 109 min 28 s (29.3 GB), final 6 min 45 s, views 3 min 48 s, revision B's
-pins 1 min 36 s, repair and global route 2 min 33 s, route 85 min 11 s (27.5 GB) and final 7 min 56 s,
-revision A's sign-off 24 min 49 s (10.7 GB) and own checks 32 min 2 s, revision B's sign-off 23 min 34 s
-and own checks 34 min 26 s, and the hand-offs 12 min 21 s and 12 min 4 s.
+Its steps ran one after the other, with these wall times and peak memory:
+
+=========  ============  ===========  ============  ===========  ===========
+Step       Wall time     Peak memory  Step          Wall time    Peak memory
+=========  ============  ===========  ============  ===========  ===========
+synth      4 min 19 s    0.9 GB       revb_pins     1 min 36 s   2.2 GB
+floorplan  2 min 49 s    1.2 GB       revb_grt      2 min 33 s   2.4 GB
+place      12 min 10 s   1.8 GB       revb_route    85 min 11 s  27.5 GB
+cts        6 min 50 s    1.9 GB       revb_final    7 min 56 s   3.4 GB
+route      109 min 28 s  29.3 GB      signoff_a     24 min 49 s  10.7 GB
+final      6 min 45 s    3.4 GB       own_checks_a  32 min 2 s   2.6 GB
+views      3 min 48 s    1.5 GB       signoff_b     23 min 34 s  10.7 GB
+handoff_a  12 min 21 s   1.5 GB       own_checks_b  34 min 26 s  2.6 GB
+handoff_b  12 min 4 s    1.5 GB
+=========  ============  ===========  ============  ===========  ===========
 
 Its netlists, DEFs, GDS (dates zeroed) and SPEFs (without ``*DATE``) are those of r5 and r5b byte for
 byte. Its databases from global route on differ (by 32 bytes of length at global route, in a few hundred
@@ -228,14 +278,15 @@ in the manifest have other checksums than r5's and r5b's, while the other 26 vie
 Rebuilding the hand-off views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On a checkout of the release commit, ``make signoff SIGNOFF_FLAGS=--release`` builds both revisions,
-signs them off and writes both hand-offs into ``handoff/revA`` and ``handoff/revB``, with their rows in
-``handoff/MANIFEST.csv``; it takes about six and a half hours on seven threads. Once the work folder holds both
-final databases, ``make handoff REVISION=A`` and ``make handoff REVISION=B`` write one revision's views
-again, and ``make handoff_check REVISION=A`` (or ``B``) writes them into ``build/handoff_check`` and
-compares each file with its manifest row, in the form named in the row's ``compare`` column. The
-manifest committed with the release names run m2 (``flow/results/asap7/molalla_pru/base`` and
-``.../revb``) and commit 46315bb for every row.
+On a checkout of the release commit (``git checkout release-1.0``),
+``make signoff SIGNOFF_FLAGS=--release`` builds both revisions, signs them off and writes both hand-offs
+into ``handoff/revA`` and ``handoff/revB``, with their rows in ``handoff/MANIFEST.csv``; it takes about
+six and a half hours on seven threads. Once the work folder holds both final databases,
+``make handoff REVISION=A`` and ``make handoff REVISION=B`` write one revision's views again, and
+``make handoff_check REVISION=A`` (or ``B``) writes them into ``build/handoff_check`` and compares each
+file with its manifest row, in the form named in the row's ``compare`` column. The manifest committed
+with the release names run m2 (``flow/results/asap7/molalla_pru/base`` and ``.../revb``) and commit
+46315bb for every row.
 
 What each view was checked against:
 
@@ -306,16 +357,26 @@ Revision A
      - SS +16.6 ps, TT +279.7 ps, FF +350.2 ps
    * - Hold, func / shift
      - SS +28.9 / +25.0 ps, TT +20.1 / +16.1 ps, FF +12.2 / +9.1 ps
+   * - Port groups at SS, setup
+     - sample inputs +145.9 ps at 400 ps, DAC outputs +373.7 ps at 400 ps, report inputs +179.7 ps at
+       560 ps
    * - Static IR drop at full load
      - VDD 1.80%, VSS 1.55% at 79.7 mW
    * - Sample port registers
      - 17.6 ps from core_clk's mean arrival at SS (sign-off's bar 50 ps, design review 35 ps)
+   * - Clock-pin slew at TT
+     - 50.1 ps
+   * - Throughput and latency
+     - 2.0 samples per cycle, sample latency 11.5 cycles at zero delay and equal for both streams, 9
+       cycles from a report to the taps in use and 11 to the matrix
+   * - Mutants
+     - 28 of 30 caught (2 survive), 20 of 20 in control
    * - Idle power
      - 3.3% of full load, 1.337 of 40.812 mW of standard cells at TT (sustained window 12,438.5 to
        14,587.5 ns, idle window 14,948.5 to 16,948.5 ns, activity from the workload run on the final
        netlist)
    * - Die
-     - 193.968 x 125.280 um, 81,679 standard cells after routing
+     - 193.968 x 125.280 um, 72,765 standard cells synthesized, 81,679 after routing
    * - Hand-off views
      - written by release run m2 (``make handoff REVISION=A`` inside ``make signoff``) and listed in
        ``handoff/MANIFEST.csv`` (run flow/results/asap7/molalla_pru/base, commit 46315bb)
@@ -340,8 +401,8 @@ Revision B
      - SIGNOFF PASS, 29 checks passing on r5b (recorded); in release run m2, with ``--release``,
        SIGNOFF PASS, 30 checks passing (antenna, rebuilt, levels and faults not applicable)
    * - Own checks
-     - scan shift (16 chains), four-state simulation, SLVT share, outline, clock tree and idle power
-       pass; the frozen check fails on both bad copies (a resized clock buffer, a moved pin)
+     - scan shift (16 chains), four-state simulation, SLVT share (0.13%), outline, clock tree and idle
+       power pass; the frozen check fails on both bad copies (a resized clock buffer, a moved pin)
    * - Changed pins
      - the 68 report pins only, on M5 at the north edge from x = 0.252 to 13.116 um
    * - Changed cells
@@ -357,6 +418,10 @@ Revision B
      - VDD 1.80%, VSS 1.55% at 79.7 mW
    * - Sample port registers
      - 19.0 ps from core_clk's mean arrival at SS (revision A 17.6 ps)
+   * - Clock-pin slew at TT
+     - 49.1 ps
+   * - Throughput, latency and mutants
+     - as revision A
    * - Idle power
      - 3.3% of full load, 1.351 of 40.824 mW of standard cells at TT, measured as for revision A (same
        windows, activity from the workload run on revision B's final netlist)

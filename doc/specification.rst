@@ -847,24 +847,25 @@ revision's routed database. Pins, port budgets, outline and clock tree are those
 Apart from the two counters and the revision field of ID, the function is that of revisions A and B:
 latency, throughput, ports and every other register are unchanged.
 
-A component is clipped when the value that enters sat_10 (Precoder) lies outside -512 to 511. At edge
+A component is clipped when the rounded value that enters sat_10, (sum + 2^16) >> 17 (Precoder), lies
+outside -512 to 511. An output of 511 or -512 whose value was in range is not clipped. At edge
 10 the precoder registers, beside each antenna's 40 output bits, one clip flag per antenna, the OR of
 the clip conditions of that antenna's four components (two samples, I and Q). At edge 11, when the word
 enters the output register with ``dac_valid`` set, the saturation count of each antenna whose clip flag
 is set rises by one. A word that leaves invalid, because of MUTE or a core reset, or that arrives while
 the precoder's valid is low, is not counted.
 
-Each count is 12 bits wide and stops at 4,095. It never wraps. At full clipping the stop is reached in
-4,095 cycles, which the testbench reaches within its run time (Verification). The counts are on the
+Each count is 12 bits wide and stops at 4,095. It never wraps, so 4,095 reads as at least 4,095. At full
+clipping the stop is reached in 4,095 cycles (4.1 us), and at one clipped word in 10,000 after 41 ms, so
+the link monitor reads the counts at least every 40 ms. The width keeps the stop within reach of the
+testbench's run time (Verification). The counts are on the
 free-running core_clk, since a read must clear them while the precoder's gate is closed, and the clip
 flags are on the precoder's gate with the output data.
 
-A register read of SATCOUNT0 or SATCOUNT1 is read-to-clear. In the core_clk cycle in which the register
-port's core side decodes the read, it takes the count into its read data and the count is cleared at
-the same edge. If the count rises at that edge, it becomes 1, so no rise is lost between the read and
-the clear. A write to either address is ignored and does not clear it. The core reset clears both
-counts, and a register reset alone leaves them as they are. A read dropped by a reset (interface
-specification, Resets in mid-transfer) may or may not have cleared its count.
+A register read of SATCOUNT0 or SATCOUNT1 is read-to-clear, as the interface specification gives
+(Saturation counts). The read is decoded by the register port's core side and does not wait for the
+loop engine. At the edge that ends the decode cycle the count is taken into the read data and cleared,
+and a clipped valid word entering the output register at that edge leaves the count at 1.
 
 ID gains a revision field in bits 11:8, which read 0 in revisions A and B. It is 1 in revisions C and D,
 so software reads SATCOUNT0 and SATCOUNT1 only where ID[11:8] is at least 1. At TAPS = 3, ID reads
@@ -873,8 +874,12 @@ so software reads SATCOUNT0 and SATCOUNT1 only where ID[11:8] is at least 1. At 
 The change is small against the block: 26 flip-flops (24 count bits and 2 clip flags) and their logic,
 a read multiplexer input for bits 11:0 at two addresses and one ID bit. The RTL and testbench of
 revisions A and B stay as they are, so that the flow rebuilds them; the change to RTL, reference model
-and testbench is a patch that the build applies to a copy. The ECO and its limits are described in the
-integration note.
+and testbench is a patch that the build applies to a copy. The patched RTL is synthesized as revision
+A's was, and both C and D are proved equivalent to that netlist. Each is signed off against the same
+limits as its start revision, with the 2% bound on changed instances counted against its own start
+database (A's for C, B's for D), and the scan shift, four-state and idle power checks run on each. In
+revisions C and D the saturation counts are among the registers on the free core_clk (Clock gating,
+Idle power). The ECO and its limits are described in the integration note.
 
 Verification
 ------------
