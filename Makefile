@@ -345,7 +345,11 @@ handoff_check_bad:
 VIEW_CHECKS = $(CHECKS)/views/rev$(REVISION)
 VIEW_OPENROAD = openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 VIEW_SETTINGS = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(HANDOFF_RESULTS) VIEWS_DIR=$(HANDOFF_DIR)/rev$(REVISION) \
-	SAMPLE_BUDGET_REVISION=$(REVISION)
+	SAMPLE_BUDGET_REVISION=$(REVISION) MODEL_TOLERANCE=$(MODEL_TOLERANCE)
+
+# the model check's tolerance from the revision's own SPEF: its largest output wire resistance times the
+# 10 fF port load, empty (and the check failing) where the script stops
+MODEL_TOLERANCE = $(shell python3 scripts/output_wire_resistance.py $(HANDOFF_RESULTS)/6_final.spef --tolerance-load-ff 10)
 
 # each corner's timing model in a wrapper against the block, timed in a session of its own
 model_check:

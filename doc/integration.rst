@@ -870,12 +870,14 @@ arc, however, gives the port driver's delay for the external load lumped at the 
 places the 10 fF behind the wire from the driver to the pin. In the Elmore approximation the two differ
 by at most the wire's resistance times the load. The largest resistance between an output's driver and
 its pin in revision A's SPEF of run b0 is 0.98 kohm (``reg_rdata[3]``), which gives 9.8 ps at every
-corner, since the kit's extraction has one RC corner. The tolerance is therefore 10 ps, half the shift of
-the bad input. In release 1.1's SPEFs the largest is 0.97 kohm in revision A (``reg_ack``) and 1.02 kohm
-in revision B (``reg_rdata[3]``), so revision B's bound, 10.2 ps, lies 0.2 ps above the tolerance on that
-one output; the measured differences stay within 2.8 ps (run m4), and the tolerance is not changed in
-release 1.1. The resistances were summed along each output net's resistor tree from its driver to its
-port in the final SPEF by ``scripts/output_wire_resistance.py``.
+corner, since the kit's extraction has one RC corner. Release 1.1 checked every revision against a fixed
+10 ps, half the shift of the bad input, although revision B's largest output wire (``reg_rdata[3]``,
+1.02 kohm) bounds its difference at 10.2 ps. ``make model_check`` now takes each revision's tolerance from
+its own final SPEF: ``scripts/output_wire_resistance.py`` sums each output net's resistor tree from its
+driver to its port, and the largest resistance times the 10 fF load, rounded up to 0.1 ps, is the
+tolerance. On release 1.1's SPEFs (run m4) it gives 9.8 ps for revision A (``reg_ack``, 0.97 kohm) and
+10.2 ps for revision B, where the check passed again with every group within 2.8 ps and failed on the
+bad input. A SPEF that the script cannot read leaves no tolerance, and the check fails.
 ``make model_check_bad`` copies the slow model with the clock-to-output arc of the block's worst DAC
 output moved 20 ps later, and must fail on the sample output group alone.
 

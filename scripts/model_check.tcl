@@ -16,8 +16,13 @@ set report_dir [setting REPORT_DIR $project/build/checks/model_check/rev$revisio
 set block_table [setting BLOCK_TABLE $report_dir/block_$corner.txt]
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 
-# largest difference in a group's worst slack, in ps
-set tolerance 10.0
+# Largest difference in a group's worst slack, in ps: the revision's largest output wire resistance
+# times the port load, from its own SPEF (make model_check).
+set tolerance [setting MODEL_TOLERANCE ""]
+if {![string is double -strict $tolerance]} {
+  puts "FAIL  model check  no tolerance given (MODEL_TOLERANCE)"
+  exit 1
+}
 
 # The reset pins are bounded by set_max_delay -ignore_clock_latency, which the model's check arcs
 # cannot carry, since they include the capture clock's latency. Their figures are reported apart.
@@ -375,7 +380,7 @@ foreach {name direction patterns} $groups {
     if {$name eq "reset input"} {
       lappend lines "      $label  $figure, not compared"
     } else {
-      target $label [expr {abs($difference) <= $tolerance}] "$figure (at most [format %.0f $tolerance])"
+      target $label [expr {abs($difference) <= $tolerance}] "$figure (at most [format %.1f $tolerance])"
     }
   }
 }

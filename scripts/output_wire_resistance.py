@@ -6,6 +6,7 @@ Prints the largest few; stops with an error if the SPEF holds no output port or 
 resistor path from a driver to its port."""
 import argparse
 import collections
+import math
 import sys
 
 
@@ -70,6 +71,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("spef")
     parser.add_argument("--top", type=int, default=5)
+    parser.add_argument("--tolerance-load-ff", type=float,
+                        help="print only the model check's tolerance: the largest resistance times this load")
     args = parser.parse_args()
     ports, found = read_spef(args.spef)
     outputs = [p for p, d in ports.items() if d == "O"]
@@ -78,6 +81,11 @@ def main():
     if not found:
         sys.exit(f"no output net with a resistor path from its driver to its port in {args.spef}")
     found.sort(reverse=True)
+    if args.tolerance_load_ff is not None:
+        # kohm times fF is ps, rounded up to the next 0.1 ps
+        bound = found[0][0] / 1000 * args.tolerance_load_ff
+        print(f"{math.ceil(bound * 10 - 1e-9) / 10:.1f}")
+        return
     print(f"{len(found)} of {len(outputs)} output ports with a driver-to-port path")
     for ohm, port, pin in found[: args.top]:
         print(f"{port:16s} {ohm / 1000:6.3f} kohm from {pin}")

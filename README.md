@@ -51,8 +51,9 @@ SS endpoints, and clock trees and idle power those of the own checks on each fin
   changes only the checksum of the database view in the manifest.
 - Release 1.0's Liberty models put 33 ps (SS), 20 ps (TT) and 14 ps (FF) too much delay on every output
   and are not rewritten. Release 1.1's agree with the block within 2.7 ps (A) and 2.8 ps (B) (m4).
-- Revision B's `reg_rdata[3]` wire has 1.02 kohm, so its bound of 10.2 ps lies 0.2 ps above the model
-  check's 10 ps tolerance. The measured differences stay within 2.8 ps.
+- Release 1.1's model check used a fixed 10 ps tolerance, 0.2 ps under revision B's bound of 10.2 ps.
+  `make model_check` now derives each revision's tolerance from its own SPEF (9.8 ps A, 10.2 ps B on
+  m4's databases); no `make signoff` run has used it yet.
 - The models hold no early clock-to-output arc, so output hold at FF is overstated by up to 7.7 ps
   (`rpt_ready`, m4). No simulation or top-level run reads the netlist or LEF views.
 - A repair after routing costs a second detailed route of about 22 minutes (r4, r5, h1, m4; design
