@@ -180,7 +180,11 @@ function:
 early: global_place
 	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 
-ci: model_test function check floorplan_check early
+# the function checks of every revision in one lane beside the flow through global placement in the
+# other; the early check then reads the placed database
+ci: model_test
+	$(SIGNOFF_LANES) ci_function_lane ci_flow_lane
+	$(MAKE) --no-print-directory early
 
 clean:
 	rm -rf $(WORK_HOME)
