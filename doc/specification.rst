@@ -852,8 +852,8 @@ outside -512 to 511. An output of 511 or -512 whose value was in range is not cl
 10 the precoder registers, beside each antenna's 40 output bits, one clip flag per antenna, the OR of
 the clip conditions of that antenna's four components (two samples, I and Q). At edge 11, when the word
 enters the output register with ``dac_valid`` set, the saturation count of each antenna whose clip flag
-is set rises by one. A word that leaves invalid, because of MUTE or a core reset, or that arrives while
-the precoder's valid is low, is not counted.
+is set rises by one. A word that leaves with ``dac_valid`` low, because it was invalid, muted or cut by a core reset,
+is not counted.
 
 Each count is 12 bits wide and stops at 4,095. It never wraps, so 4,095 reads as at least 4,095. At full
 clipping the stop is reached in 4,095 cycles (4.1 us), and at one clipped word in 10,000 after 41 ms, so

@@ -20,7 +20,8 @@ bars on revisions A and B, and the own checks and view checks passed on both. Th
 of runs h1 and h1b, recorded in `runs/signoff.csv` at commit f7d4ac9, which m4 repeated byte for byte.
 `signoff/pending` holds no row. The RTL is frozen at commit 6e5ceeb and the testbench is locked.
 Revisions C and D, an ECO that adds two saturation counters to revisions A and B, are in progress. Their
-RTL and model changes are patches in `eco/`. Release history is in `doc/release_notes.rst`.
+RTL, model and testbench changes are patches in `eco/`, and the ECO on the routed databases has not
+started. Release history is in `doc/release_notes.rst`.
 
 | target | limit | A (h1, m4) | B (h1b, m4) | C | D |
 |---|---|---|---|---|---|
@@ -72,8 +73,11 @@ SS endpoints, and clock trees and idle power those of the own checks on each fin
   (sustained window since r2, record g1, bumps modelled by a footprint).
 - The hand-off carries one SPEF for the three corners, since the kit holds one RC corner (design review P9).
 - Revisions C and D are not yet built or signed off.
-- The testbench and model patches of revisions C and D are in progress. The model patch is in `eco/`,
-  the testbench patch is not yet written.
+- The RTL, model and testbench patches of revisions C and D are in `eco/` and pass sign-off's design and
+  bench checks; coverage, mutants and every layout check of C and D wait for the ECO.
+- The saturation run judges a read that returns 4,095 at the clearing edge that earlier reads of the same
+  clock phase showed (12 or 13 core_clk edges after the request), an offset that the interface
+  specification bounds but does not fix.
 
 ## Tools
 
@@ -85,11 +89,13 @@ KLayout, jq and Python 3 with pytest. `.ci/run` installs the missing Debian and 
 
     bash .ci/run
 
-It runs `make ci`: the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow
-through global placement with its checks (unconstrained endpoints, constraints that match nothing, legal
-macros, connected supplies), the floorplan and scan check on the placed database and on a copy with a
-moved macro, which must fail, and `signoff run --early` on the placed database. It takes about 21
-minutes on seven threads.
+It runs `make ci`: the model's tests, then two lanes of seven threads side by side. One runs
+`signoff run --only lock,design,bench,coverage,mutants` and then, on the copy patched for revisions C
+and D, the patched model's tests and `signoff run signoff/molalla_pru_revc.toml --only design,bench`.
+The other runs the flow through global placement with its checks (unconstrained endpoints, constraints
+that match nothing, legal macros, connected supplies) and the floorplan and scan check on the placed
+database and on a copy with a moved macro, which must fail. `signoff run --early` on the placed database
+comes last. On commit 00e4286 it took 16 min 39 s with an empty HOME.
 
 ## Build
 
@@ -108,7 +114,8 @@ minutes on seven threads.
     make handoff        hand-off views of one revision (REVISION=A or B) and their manifest
     make handoff_check  the views written again and compared with handoff/MANIFEST.csv
     make model_check    each corner's timing model in a wrapper against the block's own timing,
-                        worst setup and hold per port group within 10 ps (integration note)
+                        worst setup and hold per port group within the revision's tolerance, its
+                        largest output wire resistance times the port load (integration note)
     make lef_check      the abstract's size and every pin rectangle against the final database
     make netlist_check  the netlist view linked and compared with the final database: ports,
                         instances and every signal net's pins
@@ -123,6 +130,7 @@ minutes on seven threads.
     make check          placement checks
     make floorplan_check   floorplan and scan targets
     make eco_source     revisions C and D: the patches in eco/ applied to a copy under build/eco/source
+    make eco_synth      the copy's RTL synthesized as revision A's, the reference netlist of C and D
     make eco_function   sign-off's design and bench checks on that copy
 
 The own checks are `scan_shift` (every chain shifted on the final netlist), `xprop` (Icarus, no unknown
