@@ -503,3 +503,63 @@ ci_function_lane:
 
 ci_flow_lane:
 	$(MAKE) --no-print-directory -j1 check floorplan_check
+
+# Layout ECO of revisions C and D: the logic patch against the patched RTL's synthesis (make eco_source
+# eco_synth first), applied to revision A's (C) or B's (D) final database as the flow variant revc or
+# revd of the same work folder, then routed incrementally and finished by the flow's final report
+# and GDS steps. One script serves both; only the start differs.
+ECO_TOOLS = $(WORK_HOME)/eco_tools
+ECO_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib.gz))) \
+	$(foreach vt,RVT LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) $(ADDITIONAL_LIBS_ECO)
+ADDITIONAL_LIBS_ECO = $(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+REVC_RESULTS = $(WORK_HOME)/results/asap7/$(TOP)/revc
+REVD_RESULTS = $(WORK_HOME)/results/asap7/$(TOP)/revd
+
+.PHONY: eco_cells revc_eco revd_eco eco_layout
+
+eco_cells:
+	mkdir -p $(ECO_TOOLS)
+	python3 scripts/eco_liberty.py --json $(ECO_TOOLS)/cells.json --stub $(ECO_TOOLS)/cells.v $(ECO_LIBS)
+
+revc_eco: eco_cells
+	$(MAKE) --no-print-directory eco_layout ECO_VARIANT=revc ECO_START=$(FINAL)
+
+revd_eco: eco_cells
+	$(MAKE) --no-print-directory eco_layout ECO_VARIANT=revd ECO_START=$(REVB_RESULTS)
+
+ECO_RESULTS = $(WORK_HOME)/results/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_REPORTS = $(WORK_HOME)/reports/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_VARIANT_FLOW = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+
+# each stage alone too (ECO_STAGES), to restart from the one whose input changed
+ECO_STAGES ?= patch grt route final
+eco_layout:
+	for stage in $(ECO_STAGES); do $(MAKE) --no-print-directory eco_layout_$$stage || exit 1; done
+
+.PHONY: eco_layout_patch eco_layout_grt eco_layout_route eco_layout_final
+
+eco_layout_patch:
+	test -f $(ECO_SYNTH)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	$(STEP) $(ECO_VARIANT)_patch sh -c 'ECO_TOOLS=$(ECO_TOOLS) ECO_START=$(ECO_START) ECO_SYNTH=$(ECO_SYNTH) \
+		ECO_OUT=$(ECO_RESULTS) yosys -q -c flow/eco_netlists.tcl && \
+		python3 scripts/eco_patch.py --cells $(ECO_TOOLS)/cells.json --routed $(ECO_RESULTS)/eco_routed.json \
+			--synthesized $(ECO_RESULTS)/eco_synthesized.json --hier $(ECO_RESULTS)/eco_synthesized_units.json \
+			--out $(ECO_RESULTS)/eco_patch.json > $(ECO_REPORTS)/eco_patch.txt'
+
+eco_layout_grt:
+	$(STEP) $(ECO_VARIANT)_grt $(ECO_VARIANT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_1_grt \
+		ECO_INPUT_ODB=$(ECO_START)/6_final.odb ECO_PATCH=$(ECO_RESULTS)/eco_patch.json \
+		ECO_SCAN_RECORD=$(SCAN_CHAINS)
+
+eco_layout_route:
+	$(STEP) $(ECO_VARIANT)_route $(ECO_VARIANT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route \
+		ECO_INPUT_ODB=$(ECO_RESULTS)/5_1_grt.odb
+
+eco_layout_final:
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(STEP) $(ECO_VARIANT)_final $(ECO_VARIANT_FLOW) -j1 do-6_report do-gds
+
+# worst setup paths of a stage's database (ECO_PROBE_ODB), for reading
+eco_probe:
+	$(ECO_VARIANT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_probe.tcl RUN_LOG_NAME_STEM=eco_probe ECO_INPUT_ODB=$(ECO_PROBE_ODB)
