@@ -97,10 +97,29 @@ SIGNOFF_LANES = $(MAKE) --no-print-directory -j2 --output-sync=target
 signoff: views
 	$(SIGNOFF_LANES) signoff_step_a own_checks_step_a
 	$(SIGNOFF_LANES) revb_eco view_steps_a
-	$(SIGNOFF_LANES) signoff_step_b own_checks_step_b
-	$(MAKE) --no-print-directory view_steps_b
+	$(SIGNOFF_LANES) signoff_step_b eco_prepare
+	$(SIGNOFF_LANES) revc_eco own_checks_step_b
+	$(SIGNOFF_LANES) revd_eco signoff_step_c
+	$(SIGNOFF_LANES) signoff_step_d own_checks_step_c
+	$(SIGNOFF_LANES) own_checks_step_d view_steps_b
+	$(SIGNOFF_LANES) view_steps_c view_steps_d
 
 .PHONY: signoff_step_a own_checks_step_a signoff_step_b own_checks_step_b view_steps_a view_steps_b
+.PHONY: eco_prepare signoff_step_c own_checks_step_c signoff_step_d own_checks_step_d view_steps_c view_steps_d
+
+# the patched copy of the RTL, its synthesis and the cell table of the ECO's patch finder
+eco_prepare:
+	$(MAKE) --no-print-directory eco_source
+	$(MAKE) --no-print-directory eco_synth
+	$(MAKE) --no-print-directory eco_cells
+
+signoff_step_c signoff_step_d: signoff_step_%:
+	$(STEP) signoff_$* signoff run signoff/$(TOP)_rev$*.toml -D flow=$(FLOW_NAME) $(SIGNOFF_FLAGS) -j $(NUM_CORES)
+
+own_checks_step_c own_checks_step_d: own_checks_step_%:
+	$(STEP) own_checks_$* $(MAKE) --no-print-directory own_checks FINAL=$(WORK_HOME)/results/asap7/$(TOP)/rev$* \
+		OWN_LOGS=$(WORK_HOME)/rev$*_checks CHECKS=$(CURDIR)/build/checks/rev$* \
+		SCAN_CHAINS=$(WORK_HOME)/reports/asap7/$(TOP)/rev$*/scan_chains.txt
 
 signoff_step_a:
 	$(STEP) signoff_a signoff run signoff/$(TOP).toml -D flow=$(FLOW_NAME) $(SIGNOFF_FLAGS) -j $(NUM_CORES)
@@ -116,13 +135,13 @@ own_checks_step_b:
 		CHECKS=$(CURDIR)/build/checks/revb
 
 # hand-off of one revision, then the own checks of its views
-view_steps_a view_steps_b: view_steps_%:
+view_steps_a view_steps_b view_steps_c view_steps_d: view_steps_%:
 	$(STEP) handoff_$* $(MAKE) --no-print-directory handoff REVISION=$(call upper,$*)
 	$(STEP) model_check_$* $(MAKE) --no-print-directory model_check model_check_bad REVISION=$(call upper,$*)
 	$(STEP) lef_check_$* $(MAKE) --no-print-directory lef_check lef_check_bad REVISION=$(call upper,$*)
 	$(STEP) netlist_check_$* $(MAKE) --no-print-directory netlist_check netlist_check_bad REVISION=$(call upper,$*)
 
-upper = $(if $(filter a,$(1)),A,$(if $(filter b,$(1)),B,$(1)))
+upper = $(if $(filter a,$(1)),A,$(if $(filter b,$(1)),B,$(if $(filter c,$(1)),C,$(if $(filter d,$(1)),D,$(1)))))
 
 OWN_LOGS ?= $(WORK_HOME)
 
@@ -296,7 +315,10 @@ HANDOFF_DIR ?= $(CURDIR)/handoff
 HANDOFF_MANIFEST ?= $(HANDOFF_DIR)/MANIFEST.csv
 HANDOFF_CHECK_DIR ?= $(CURDIR)/build/handoff_check
 HANDOFF_THREADS ?= $(NUM_CORES)
-HANDOFF_RESULTS = $(if $(filter B,$(REVISION)),$(ECO_DIR),$(FINAL))
+HANDOFF_RESULTS = $(if $(filter B,$(REVISION)),$(ECO_DIR),$(if $(filter C D,$(REVISION)),$(WORK_HOME)/results/asap7/$(TOP)/rev$(call lower,$(REVISION)),$(FINAL)))
+lower = $(if $(filter C,$(1)),c,$(if $(filter D,$(1)),d,$(1)))
+# revision C keeps revision A's sample port budgets, D those of B
+BUDGET_REVISION = $(if $(filter B D,$(REVISION)),B,A)
 HANDOFF_RUN ?= $(patsubst $(CURDIR)/build/%,%,$(HANDOFF_RESULTS))
 HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
 
@@ -306,12 +328,12 @@ define write_handoff
 	mkdir -p $(1)/rev$(REVISION) $(1)/logs/rev$(REVISION)
 	for corner in slow typical fast; do \
 		FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(HANDOFF_RESULTS) VIEWS_DIR=$(1)/rev$(REVISION) VIEW_CORNER=$$corner \
-			SAMPLE_BUDGET_REVISION=$(REVISION) PROJECT_DIR=$(CURDIR) \
+			SAMPLE_BUDGET_REVISION=$(BUDGET_REVISION) PROJECT_DIR=$(CURDIR) \
 			openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) scripts/write_views.tcl \
 			> $(1)/logs/rev$(REVISION)/views_$$corner.log 2>&1 || exit 1; \
 		for mode in func shift; do \
 			FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(HANDOFF_RESULTS) VIEWS_DIR=$(1)/rev$(REVISION) VIEW_CORNER=$$corner \
-				VIEW_MODE=$$mode SAMPLE_BUDGET_REVISION=$(REVISION) PROJECT_DIR=$(CURDIR) \
+				VIEW_MODE=$$mode SAMPLE_BUDGET_REVISION=$(BUDGET_REVISION) PROJECT_DIR=$(CURDIR) \
 				openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) scripts/write_constraints.tcl \
 				> $(1)/logs/rev$(REVISION)/constraints_$${mode}_$$corner.log 2>&1 || exit 1; \
 		done; \
@@ -349,7 +371,7 @@ handoff_check_bad:
 VIEW_CHECKS = $(CHECKS)/views/rev$(REVISION)
 VIEW_OPENROAD = openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 VIEW_SETTINGS = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(HANDOFF_RESULTS) VIEWS_DIR=$(HANDOFF_DIR)/rev$(REVISION) \
-	SAMPLE_BUDGET_REVISION=$(REVISION) MODEL_TOLERANCE=$(MODEL_TOLERANCE)
+	SAMPLE_BUDGET_REVISION=$(BUDGET_REVISION) MODEL_TOLERANCE=$(MODEL_TOLERANCE)
 
 # the model check's tolerance from the revision's own SPEF: its largest output wire resistance times the
 # 10 fF port load, empty (and the check failing) where the script stops
@@ -552,8 +574,13 @@ eco_layout_grt:
 		ECO_INPUT_ODB=$(ECO_START)/6_final.odb ECO_PATCH=$(ECO_RESULTS)/eco_patch.json \
 		ECO_SCAN_RECORD=$(SCAN_CHAINS)
 
+# The incremental route (flow/eco_route.tcl, ECO_ROUTE=incremental) stopped on DRT-1231 at a pin of
+# a net that the ECO did not touch, twice (run c1); the route of every net, as revision B's ECO
+# routes, is the default until it runs through.
+ECO_ROUTE ?= full
+ECO_ROUTE_SCRIPT = $(if $(filter incremental,$(ECO_ROUTE)),flow/eco_route.tcl,flow/eco_revb_route.tcl)
 eco_layout_route:
-	$(STEP) $(ECO_VARIANT)_route $(ECO_VARIANT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route \
+	$(STEP) $(ECO_VARIANT)_route $(ECO_VARIANT_FLOW) run RUN_SCRIPT=$(CURDIR)/$(ECO_ROUTE_SCRIPT) RUN_LOG_NAME_STEM=5_2_route \
 		ECO_INPUT_ODB=$(ECO_RESULTS)/5_1_grt.odb
 
 eco_layout_final:

@@ -20,6 +20,16 @@ foreach net [$block getNets] {
 }
 puts "nets to route: $unrouted; nets kept as routed: $routed"
 
+# Access points of every pin again, as the flow's global route stage takes them: the start's were
+# taken before the ECO, and the router's own pass in a session of its own covers only the pins of
+# the nets it routes, which left a pin of a rerouted scan enable net without one (DRT-1231).
+set pin_access_args ""
+append_env_var pin_access_args dbProcessNode -db_process_node 1
+append_env_var pin_access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var pin_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+log_cmd pin_access {*}$pin_access_args
+step_done pin_access
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1]
 log_cmd detailed_route {*}$route_args

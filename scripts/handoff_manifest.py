@@ -180,7 +180,7 @@ def main():
     parser.add_argument("action", choices=["write", "check"])
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--manifest", required=True)
-    parser.add_argument("--revision", required=True, choices=["A", "B"])
+    parser.add_argument("--revision", required=True, choices=["A", "B", "C", "D"])
     parser.add_argument("--run", default="")
     parser.add_argument("--commit", default="")
     arguments = parser.parse_args()
