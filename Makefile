@@ -575,7 +575,7 @@ eco_layout_grt:
 		ECO_SCAN_RECORD=$(SCAN_CHAINS)
 
 # The incremental route (flow/eco_route.tcl, ECO_ROUTE=incremental) stopped on DRT-1231 at a pin of
-# a net that the ECO did not touch, twice (run c1); the route of every net, as revision B's ECO
+# a net that the ECO did not touch, twice (run e1); the route of every net, as revision B's ECO
 # routes, is the default until it runs through.
 ECO_ROUTE ?= full
 ECO_ROUTE_SCRIPT = $(if $(filter incremental,$(ECO_ROUTE)),flow/eco_route.tcl,flow/eco_revb_route.tcl)

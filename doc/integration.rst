@@ -152,20 +152,26 @@ Revisions C and D
 Revisions C and D keep the pins, outline, port budgets and clock tree of revisions A and B and add the
 saturation counts SATCOUNT0 and SATCOUNT1 and the revision field of ID (interface specification,
 Registers). Software tells the revisions apart by ID[11:8], which reads 0 in A and B and 1 in C and D.
-Neither revision is built yet, so no figure of them is given here.
 
-Each is an ECO on the routed database of its start revision. The change is taken from the patched RTL,
-which is synthesized as revision A's was. The ECO adds the 24 count flip-flops on leaf nets of the free
-core_clk tree near the register port's core side, whose read multiplexer takes the 24 count bits, so
-that only the two rise strobes cross the die, and the two clip flags on leaf nets of the precoder gate's tree beside the output data
-registers. No clock cell is added, removed, resized or moved. The new flip-flops are scan flip-flops
-stitched into the core chains next to them, so the chains' lengths change and the scan shift check
-follows the ECO's own chain record. At most 2% of the start's instances may be added, resized or moved.
+Each is an ECO on the routed database of its start revision (``make revc_eco``, ``make revd_eco``). The
+change is taken from the patched RTL, which is synthesized as revision A's was. ``scripts/eco_patch.py``
+simulates the start's final netlist and that synthesis on the same random patterns, finds the 26 new
+registers and the 12 read-data registers of the register port whose next state changes, and copies their
+logic from the synthesis back to nets that the start already holds. ``flow/eco_apply.tcl`` adds that logic
+to the database by query: the 24 count flip-flops join leaf nets of the free ``core_clk`` tree and the two
+clip flags leaf nets of the precoder gate's tree, next to the logic they read; no clock cell is added,
+removed, resized or moved. The new flip-flops are scan flip-flops stitched into the core chains ahead of
+the nearest register on the same leaf, and the ECO writes its own chain record, which the scan shift check
+follows. The read multiplexer logic that the new one replaces is removed. At most 2% of the start's
+instances may be added, resized or moved; run e1 added 767 and removed 177 in revision C (1.03%).
 
 The register port's worst setup path, ``command_address[9]`` to the loop engine's ``delay_value[9]``,
-starts at the address register that the new read decode also reads. Its slack is +14.8 ps in revision
-A and +10.4 ps in revision B, so the decode's new loads on the address register's outputs go behind one
-buffer, and the ECO's repair may size only cells of the changed logic and their drivers.
+starts at the address register that the new read decode also reads, and the loop engine's other tight
+paths share nets with the read multiplexer. Every existing net that the patch reads with less than 40 ps of
+setup slack at the start feeds the patch through one buffer of its own (11 in run e1), and the ECO's repair
+may size and buffer only the new cells and nets. The ECO then routes every net again, as revision B's
+does, since the router's incremental mode stopped on a pin of a net the ECO did not touch (run e1's
+record); the route of revision C took 97 minutes and 25.9 GB.
 
 Clocks
 ------

@@ -27,7 +27,7 @@ sdc = ["constraints/shift.sdc"]
 [frozen]
 start = "build/$flow/results/asap7/molalla_pru/$final/6_final.odb"
 keep = ["ports", "clock_tree", "outline", "pins", "pin_order", "placement"]
-except = ["u_saturation_counter*", "u_precoder.antenna_clipped*"]
+except = ["u_saturation_counter*", "u_precoder/antenna_clipped*"]
 reason = "the 26 flip-flops of the saturation counts and clip flags join existing leaf nets of the core_clk tree and the precoder gate's tree"
 
 # at most 2% of revision A's placed cells added, resized or moved

@@ -20,8 +20,11 @@ bars on revisions A and B, and the own checks and view checks passed on both. Th
 of runs h1 and h1b, recorded in `runs/signoff.csv` at commit f7d4ac9, which m4 repeated byte for byte.
 `signoff/pending` holds no row. The RTL is frozen at commit 6e5ceeb and the testbench is locked.
 Revisions C and D, an ECO that adds two saturation counters to revisions A and B, are in progress. Their
-RTL, model and testbench changes are patches in `eco/`, and the ECO on the routed databases has not
-started. Release history is in `doc/release_notes.rst`.
+RTL, model and testbench changes are patches in `eco/`. Run e1 (`runs/e1_revisions_cd.rst`, scripts at
+commit fbea706, on m4's databases) built revision C's layout by ECO: sign-off passed timing at every
+corner (slack 36 of 36), but failed equivalence on two read-data bits, the frozen placement (177 removed
+gates) and the workload's gate-level run (STATUS bits 2 and 3); C is not signed off and D's route is
+running. Release history is in `doc/release_notes.rst`.
 
 | target | limit | A (h1, m4) | B (h1b, m4) | C | D |
 |---|---|---|---|---|---|
@@ -72,7 +75,15 @@ SS endpoints, and clock trees and idle power those of the own checks on each fin
 - Sign-off adds each memory's Liberty power to its stated power, so the IR drop is a safe-side estimate
   (sustained window since r2, record g1, bumps modelled by a footprint).
 - The hand-off carries one SPEF for the three corners, since the kit holds one RC corner (design review P9).
-- Revisions C and D are not yet built or signed off.
+- Revision C (run e1) fails sign-off: `equiv` finds `u_register_port.core_read_data[2]` and `[3]`
+  different from the patched RTL's synthesis, the gate-level workload reads STATUS bits 2 and 3 (the
+  stream gates) as open in the idle state, so the patch took an existing net for the gate-open status
+  that random simulation could not tell apart; and `frozen` fails placement on the 177 gates of the old
+  read multiplexer that the ECO removed, which the configuration does not yet list as an exception.
+  Revision D is not yet built.
+- The ECO's incremental detailed route stopped twice on DRT-1231 at a pin of a net the ECO did not touch
+  (run e1), so the ECO routes every net again: 131 minutes and 27.8 GB for revision C with its repair,
+  which puts `make signoff` with four revisions well above 5 h 30 min.
 - The RTL, model and testbench patches of revisions C and D are in `eco/` and pass sign-off's design and
   bench checks; coverage, mutants and every layout check of C and D wait for the ECO.
 - The saturation run judges a read that returns 4,095 at the clearing edge that earlier reads of the same
