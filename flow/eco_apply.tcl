@@ -125,8 +125,8 @@ set file [open $::env(ECO_PATCH) r]
 set patch [json::json2dict [read $file]]
 close $file
 
-# Registers whose next state changes leave their old D nets first. Logic that fed only those nets is
-# removed, gate by gate, while a gate drives nothing. This comes before the incremental global route
+# Registers whose next state changes leave their old D nets first. Logic that fed only those nets can
+# be removed, gate by gate, while a gate drives nothing. This comes before the incremental global route
 # opens, since it does not survive a net destroyed under it; a net that loses a load keeps its guide,
 # loses its wires and is routed again from the guide.
 # nets that the patch reads stay, with their drivers, even where they fed an old D net alone
@@ -159,7 +159,10 @@ foreach rewire [dict get $patch rewires] {
 set removed_logic 0
 set lost_load $freed
 set destroyed [dict create]
-set queue $freed
+# The gates stay where ECO_REMOVE_DEAD is 0 (the default): sign-off's frozen placement forbids the removal
+# of a start cell, and run e1's 177 removed gates failed it.
+set remove_dead [expr { [info exists ::env(ECO_REMOVE_DEAD)] ? $::env(ECO_REMOVE_DEAD) : 0 }]
+set queue [expr { $remove_dead ? $freed : {} }]
 while { [llength $queue] } {
   set queue [lassign $queue net]
   if { [dict exists $destroyed $net] } {

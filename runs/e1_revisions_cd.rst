@@ -89,8 +89,30 @@ database, not with the release bars:
 - ERROR power and ir: the workload run fails on the final netlist, ``STATUS 0000000c in the idle
   state, every gate should be closed`` at core cycle 17,068.
 
-The two bits are STATUS[2] and [3], the stream gates' open state. The patch copied the read multiplexer
-of these bits back to an existing net whose signature equalled the synthesis's net in every pattern of
-the four rounds, but which differs where the gates are closed and STATUS is read. The remaining checks
-(gate-level runs, mutants, DRC, routing and the others after equiv) were still running when this record
-was written.
+The two bits are STATUS[2] and [3], the stream gates' open state, an OR of the streams' valid, window
+and busy bits. Random patterns hold such an OR at 1 in every pattern of every round, so a gate of the
+synthesis that ANDs it with the STATUS decode had the signature of revision A's decode alone, and the
+patch took the decode net for it. The patch's own simulation of the final netlist against the synthesis
+(6 draws with a bias of its own for each leaf) found no difference either; the structure did: the
+synthesis's D of ``core_read_data[2]`` reads 161 leaves, among them ``u_delay_line0.window``,
+``recent_valid`` and ``u_interpolator0``'s busy bits, the final netlist's only 67, none of them. The
+sign-off run was stopped there; gate-level runs, mutants, DRC and routing were not reached.
+
+Fixes, not yet built into a layout:
+
+- ``scripts/eco_patch.py`` takes an existing net for a net of the synthesis only where both read the same
+  leaves (structural support over the shared leaves), and a two-input gate over existing nets only where
+  the two supports make up the synthesis net's. With it the read multiplexer of bit 2 takes 54 gates and
+  101 existing nets (33 and 45 before), and the patch 767 gates.
+- A self-check at the end of the patch: the patched logic of every target register must read exactly the
+  leaves of its D in the synthesis. It passed on the new patch; with ``--no-support-rule`` (matching by
+  signature alone, as in run e1) it failed on the run's patch (figures below).
+- The gates of the old read multiplexer stay in place (``ECO_REMOVE_DEAD`` = 0), since sign-off's frozen
+  placement forbids the removal of a start cell; their outputs drive nothing.
+
+Self-check figures (run e1's netlists, scripts at this record's commit): the new patch passed, "the
+patched logic of all 38 registers reads the same leaves as the synthesis", exit status 0; with
+``--no-support-rule`` it failed with "the patched logic of 2 registers reads other leaves than the
+synthesis: core_read_data[2], core_read_data[3]", exit status 1, the two registers that sign-off's equiv
+found. CI (.ci/run on a fresh clone of 650f797, empty HOME) passed in 20 min 19 s with exit status 0,
+beside this work on the machine.

@@ -29,6 +29,7 @@ import random
 import re
 import sys
 
+LEAF_INDEX = {}
 ROUND = 4096
 ROUNDS = ("1/2", "1/8", "7/8", "1/2")
 WIDTH = ROUND * len(ROUNDS)
@@ -99,24 +100,37 @@ class Netlist:
                 return unit + "/" + name[len(unit) + 1:]
         return name
 
-    def simulate(self, leaf_value):
-        """Signatures of every net; leaf_value(kind, key) gives the random word of a leaf."""
+    def simulate(self, leaf_value, leaf_key):
+        """Signatures of every net; leaf_value(kind, key) gives the random word of a leaf. The structural
+        support of every net (the leaves it reads, as a bit set over LEAF_INDEX) goes to self.support;
+        leaf_key(kind, key) names a leaf the same way in both netlists."""
         value = {}
+        support = {}
+        self.support = support
+
+        def leaf(bit, kind, key):
+            support[bit] = 1 << LEAF_INDEX.setdefault(leaf_key(kind, key), len(LEAF_INDEX))
+
         order = []
         for bit, (name, pin, index) in self.driver.items():
             if name == "<port>":
                 value[bit] = leaf_value("port", f"{pin}[{index}]")
+                leaf(bit, "port", f"{pin}[{index}]")
             else:
                 kind = self.kind(name)
                 if kind == "flop":
                     state = leaf_value("flop", self.key(name))
                     value[bit] = state if pin == "Q" else (~state & MASK)
+                    leaf(bit, "flop", self.key(name))
                 elif kind == "macro":
                     value[bit] = leaf_value("macro", f"{self.key(name)}/{pin}[{index}]")
+                    leaf(bit, "macro", f"{self.key(name)}/{pin}[{index}]")
                 elif kind == "tie":
                     value[bit] = MASK if self.lib[self.cells[name]["type"]]["function"][pin] == "1" else 0
+                    support[bit] = 0
                 elif kind in ("icg", "latch"):
                     value[bit] = leaf_value("clock", f"{self.key(name)}/{pin}")
+                    leaf(bit, "clock", f"{self.key(name)}/{pin}")
         # combinational cells in topological order
         pending = {}
         ready = []
@@ -150,6 +164,7 @@ class Netlist:
             if kind not in functions:
                 functions[kind] = {pin: compile_function(expr) for pin, expr in self.lib[kind]["function"].items()}
             inputs = {}
+            reads = 0
             for pin, bits in cell["connections"].items():
                 if cell["port_directions"][pin] == "input":
                     bit = bits[0]
@@ -157,12 +172,14 @@ class Netlist:
                         inputs[pin] = MASK if bit == "1" else 0
                     else:
                         inputs[pin] = value[bit]
+                        reads |= support[bit]
             for pin, (names, function) in functions[kind].items():
                 if pin not in cell["connections"]:
                     continue
                 bit = cell["connections"][pin][0]
                 result = function(*[inputs[n] for n in names])
                 value[bit] = result
+                support[bit] = reads
                 for other in waiting.get(bit, ()):
                     pending[other] -= 1
                     if pending[other] == 0:
@@ -194,6 +211,8 @@ def main():
     parser.add_argument("--hier", required=True, help="yosys JSON of the synthesized netlist before flattening")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--no-support-rule", action="store_true",
+                        help="match nets by signature alone, as run e1 did: the self-check's bad input")
     args = parser.parse_args()
     cells = json.load(open(args.cells))
     hier = json.load(open(args.hier))["modules"]
@@ -236,9 +255,19 @@ def main():
             return word(("synth-only", key))
         return word((kind, key))
 
+    def key_routed(kind, key):
+        return (kind, key)
+
+    def key_synth(kind, key):
+        if kind == "flop" and key in alias:
+            return (kind, alias[key])
+        if kind == "flop" and key not in routed.flops:
+            return ("synth-only", key)
+        return (kind, key)
+
     while True:
-        value_r = routed.simulate(leaf_routed)
-        value_s = synth.simulate(leaf_synth)
+        value_r = routed.simulate(leaf_routed, key_routed)
+        value_s = synth.simulate(leaf_synth, key_synth)
         d_r = {k: routed.pin_value(value_r, n, "D") for k, n in routed.flops.items()}
         d_s = {k: synth.pin_value(value_s, n, "D") for k, n in synth.flops.items()}
         only_r = {k for k in routed.flops if k not in synth.flops and k not in alias.values()}
@@ -296,7 +325,7 @@ def main():
         if bit not in routed.bit_name:
             continue
         if balanced(word_r):
-            by_value.setdefault(word_r, []).append(routed.bit_name[bit])
+            by_value.setdefault(word_r, []).append(bit)
 
     new_cells = []
     made = {}       # synthesized bit -> net reference
@@ -311,27 +340,51 @@ def main():
     resubstituted = [0]
     signatures = list(by_value)
 
-    def cover(target, pool, combine):
-        """two words of pool whose OR (or AND) is target"""
-        pool = sorted(pool, key=lambda w: -bin(w).count("1") if combine == "or" else bin(w).count("1"))[:400]
-        for i, a in enumerate(pool):
+    # A net of the routed netlist stands for one of the synthesized netlist only where both read the
+    # same leaves: a signal that the random patterns hold nearly constant (an OR of many valid bits, say)
+    # can make a gate that reads it look like one that does not (run e1's STATUS bits).
+    def same_support(word, support):
+        if args.no_support_rule:
+            return list(by_value.get(word, ()))
+        return [b for b in by_value.get(word, ()) if routed.support[b] == support]
+
+    def names(bits):
+        return sorted(routed.bit_name[b] for b in bits)
+
+    def cover(target, pool, combine, support):
+        """two entries (word, bits) of pool whose OR (or AND) is target and whose supports make support"""
+        pool = sorted(pool, key=lambda e: -bin(e[0]).count("1") if combine == "or" else bin(e[0]).count("1"))[:400]
+        for i, (a, bits_a) in enumerate(pool):
             rest = target & ~a & MASK if combine == "or" else (~target & a) & MASK
-            for b in pool[i + 1:]:
-                if combine == "or" and (b & rest) == rest:
-                    return a, b
-                if combine == "and" and (rest & b) == 0:
-                    return a, b
+            for b, bits_b in pool[i + 1:]:
+                if (combine == "or" and (b & rest) == rest) or (combine == "and" and (rest & b) == 0):
+                    for x in bits_a:
+                        for y in bits_b:
+                            if args.no_support_rule or routed.support[x] | routed.support[y] == support:
+                                return [x], [y]
         return None
 
-    def resubstitute(word_s):
-        """a two-input gate over existing nets that gives word_s"""
+    def resubstitute(word_s, support):
+        """a two-input gate over existing nets that gives word_s and reads the same leaves"""
         for target, inverted in ((word_s, False), (~word_s & MASK, True)):
-            subsets = [w for w in signatures if (w & ~target) == 0]
-            found = cover(target, subsets, "or")
+            subsets = []
+            supersets = []
+            for w in signatures:
+                subset = (w & ~target) == 0
+                superset = (target & ~w) & MASK == 0
+                if not subset and not superset:
+                    continue
+                bits = [b for b in by_value[w] if args.no_support_rule or routed.support[b] & ~support == 0]
+                if not bits:
+                    continue
+                if subset:
+                    subsets.append((w, bits))
+                if superset:
+                    supersets.append((w, bits))
+            found = cover(target, subsets, "or", support)
             if found:
                 return ("NOR2x1_ASAP7_75t_R" if inverted else "OR2x2_ASAP7_75t_R"), found
-            supersets = [w for w in signatures if (target & ~w) & MASK == 0]
-            found = cover(target, supersets, "and")
+            found = cover(target, supersets, "and", support)
             if found:
                 return ("NAND2x1_ASAP7_75t_R" if inverted else "AND2x2_ASAP7_75t_R"), found
         return None
@@ -370,27 +423,29 @@ def main():
         if bit in new_flop_nets:
             return new_flop_nets[bit]
         word_s = value_s[bit]
+        support_s = synth.support[bit]
         if balanced(word_s) and bit not in new_support:
-            if word_s in by_value:
-                made[bit] = {"existing": sorted(by_value[word_s])}
+            if same_support(word_s, support_s):
+                made[bit] = {"existing": names(same_support(word_s, support_s))}
                 return made[bit]
             complement = ~word_s & MASK
-            if complement in by_value:
+            if same_support(complement, support_s):
                 counter[0] += 1
                 net = f"eco_net_{counter[0]}"
                 cell = f"eco_cell_{counter[0]}"
                 new_cells.append({"name": cell, "master": "INVx1_ASAP7_75t_R",
-                                  "pins": {"A": {"existing": sorted(by_value[complement])}, "Y": {"new": net}}})
+                                  "pins": {"A": {"existing": names(same_support(complement, support_s))},
+                                           "Y": {"new": net}}})
                 made[bit] = {"new": net}
                 return made[bit]
-            found = resubstitute(word_s)
+            found = resubstitute(word_s, support_s)
             if found:
                 master, inputs = found
                 counter[0] += 1
                 net = f"eco_net_{counter[0]}"
                 new_cells.append({"name": f"eco_cell_{counter[0]}", "master": master,
-                                  "pins": {"A": {"existing": sorted(by_value[inputs[0]])},
-                                           "B": {"existing": sorted(by_value[inputs[1]])}, "Y": {"new": net}}})
+                                  "pins": {"A": {"existing": names(inputs[0])},
+                                           "B": {"existing": names(inputs[1])}, "Y": {"new": net}}})
                 made[bit] = {"new": net}
                 resubstituted[0] += 1
                 return made[bit]
@@ -440,6 +495,53 @@ def main():
                              "D": reference(synth.cells[name]["connections"]["D"][0]),
                              "QN": new_flop_nets[synth.cells[name]["connections"]["QN"][0]],
                              "clock_peers": same_clock})
+    # Self-check: the patched logic of every target reads exactly the leaves that the synthesized D
+    # reads. A target whose patched cone reads other leaves has taken an existing net in error.
+    name_bit = {n: b for b, n in routed.bit_name.items()}
+    driver_of = {}
+    for record in new_cells:
+        for pin, ref in record["pins"].items():
+            if "new" in ref and pin in ("Y", "QN"):
+                driver_of[ref["new"]] = record
+    qn_leaf = {}
+    for k in new_flops:
+        qn = synth.cells[synth.flops[k]]["connections"]["QN"][0]
+        qn_leaf[new_flop_nets[qn]["new"]] = synth.support[qn]
+    cone_support = {}
+
+    def ref_support(ref):
+        if "constant" in ref:
+            return 0
+        if "existing" in ref:
+            return routed.support[name_bit[ref["existing"][0]]]
+        net = ref["new"]
+        if net in qn_leaf:
+            return qn_leaf[net]
+        if net not in cone_support:
+            cone_support[net] = 0
+            record = driver_of[net]
+            value = 0
+            for pin, other in record["pins"].items():
+                if pin not in ("Y", "QN"):
+                    value |= ref_support(other)
+            cone_support[net] = value
+        return cone_support[net]
+
+    mismatched = []
+    for k, other in changed:
+        d = synth.cells[synth.flops[k]]["connections"]["D"][0]
+        if ref_support(reference(d)) != synth.support[d]:
+            mismatched.append(routed.flops[other])
+    for k in new_flops:
+        d = synth.cells[synth.flops[k]]["connections"]["D"][0]
+        if ref_support(reference(d)) != synth.support[d]:
+            mismatched.append(synth.db_name(synth.flops[k]))
+    if mismatched:
+        raise SystemExit(f"the patched logic of {len(mismatched)} registers reads other leaves than the "
+                         f"synthesis: {mismatched[:6]}")
+    print(f"self-check: the patched logic of all {len(changed) + len(new_flops)} registers reads the same "
+          f"leaves as the synthesis")
+
     # loads of every new net, for the placer
     masters = {}
     for record in new_cells:
