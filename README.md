@@ -80,7 +80,9 @@ SS endpoints, and clock trees and idle power those of the own checks on each fin
   stream gates) as open in the idle state, so the patch took an existing net for the gate-open status
   that random simulation could not tell apart; and `frozen` fails placement on the 177 gates of the old
   read multiplexer that the ECO removed, which the configuration does not yet list as an exception.
-  Revision D is not yet built.
+  Revision D is not yet built. The patch finder now matches nets only with equal leaf support and
+  checks every target's leaves (it catches both bits on run e1's netlists), and the old gates stay in
+  place; neither fix has been through a layout and sign-off yet (record `runs/e1_revisions_cd.rst`).
 - The ECO's incremental detailed route stopped twice on DRT-1231 at a pin of a net the ECO did not touch
   (run e1), so the ECO routes every net again: 131 minutes and 27.8 GB for revision C with its repair,
   which puts `make signoff` with four revisions well above 5 h 30 min.
