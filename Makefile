@@ -87,25 +87,44 @@ views: final
 
 # The whole sign-off: the command, then the project's own checks. A miss of an own check that stands
 # in signoff/pending is reported as open; any other miss fails the target. Each own check is also run
-# on its bad input, where it must fail. Two lanes of seven threads run side by side where their memory
-# allows it: revision A's sign-off beside its own checks (about 11 and 3 GB), revision B's ECO (its
-# detailed route takes about 28 GB) beside revision A's hand-off and view checks, and revision B's
-# sign-off beside its own checks. Each step keeps its own line in steps.csv, and any failing step
-# fails the target once its partner has ended.
+# on its bad input, where it must fail. Two lanes of seven threads run side by side, and no two
+# detailed routes at once (about 28 GB each): revision A's sign-off beside its own checks (about 11
+# and 3 GB); revision B's ECO beside A's hand-off and view checks, the patched RTL's synthesis and
+# revision C's patch and global route; C's route beside B's sign-off and own checks; revision D's ECO
+# beside C's sign-off, own checks and B's hand-off; D's sign-off beside C's hand-off; D's own checks
+# beside its hand-off. Each step keeps its own line in steps.csv, and any failing step fails the target
+# once its partner has ended.
 SIGNOFF_LANES = $(MAKE) --no-print-directory -j2 --output-sync=target
 
 signoff: views
 	$(SIGNOFF_LANES) signoff_step_a own_checks_step_a
-	$(SIGNOFF_LANES) revb_eco view_steps_a
-	$(SIGNOFF_LANES) signoff_step_b eco_prepare
-	$(SIGNOFF_LANES) revc_eco own_checks_step_b
-	$(SIGNOFF_LANES) revd_eco signoff_step_c
-	$(SIGNOFF_LANES) signoff_step_d own_checks_step_c
-	$(SIGNOFF_LANES) own_checks_step_d view_steps_b
-	$(SIGNOFF_LANES) view_steps_c view_steps_d
+	$(SIGNOFF_LANES) revb_eco lane_views_a_eco_start
+	$(SIGNOFF_LANES) revc_route_step lane_checks_b
+	$(SIGNOFF_LANES) revd_eco lane_checks_c
+	$(SIGNOFF_LANES) signoff_step_d view_steps_c
+	$(SIGNOFF_LANES) own_checks_step_d view_steps_d
 
 .PHONY: signoff_step_a own_checks_step_a signoff_step_b own_checks_step_b view_steps_a view_steps_b
 .PHONY: eco_prepare signoff_step_c own_checks_step_c signoff_step_d own_checks_step_d view_steps_c view_steps_d
+.PHONY: lane_views_a_eco_start revc_route_step lane_checks_b lane_checks_c
+
+# each lane goes on past a failing step, except that C's patch needs the patched RTL's synthesis
+lane_views_a_eco_start:
+	status=0; $(MAKE) --no-print-directory view_steps_a || status=1; \
+	{ $(MAKE) --no-print-directory eco_prepare && $(MAKE) --no-print-directory revc_eco ECO_STAGES="patch grt"; } || status=1; \
+	exit $$status
+
+revc_route_step:
+	$(MAKE) --no-print-directory revc_eco ECO_STAGES="route final"
+
+lane_checks_b:
+	status=0; $(MAKE) --no-print-directory signoff_step_b || status=1; \
+	$(MAKE) --no-print-directory own_checks_step_b || status=1; exit $$status
+
+lane_checks_c:
+	status=0; $(MAKE) --no-print-directory signoff_step_c || status=1; \
+	$(MAKE) --no-print-directory own_checks_step_c || status=1; \
+	$(MAKE) --no-print-directory view_steps_b || status=1; exit $$status
 
 # the patched copy of the RTL, its synthesis and the cell table of the ECO's patch finder
 eco_prepare:
@@ -145,24 +164,37 @@ upper = $(if $(filter a,$(1)),A,$(if $(filter b,$(1)),B,$(if $(filter c,$(1)),C,
 
 OWN_LOGS ?= $(WORK_HOME)
 
+# The idle power check and its bad input, about 12 and 8 of the 28 minutes of the own checks when they
+# ran in turn (release run m4), run beside the others, each in its own folder.
+OWN_CHECKS_SERIAL = $(filter-out idle_power,$(OWN_CHECKS))
 own_checks:
 	@mkdir -p $(OWN_LOGS); status=0; \
-	for check in $(OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check > $(OWN_LOGS)/$$check.log 2>&1; then \
-			echo "PASS  $$check"; \
-		elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
-			echo "OPEN  $$check, listed in signoff/pending"; \
+	$(MAKE) --no-print-directory idle_power > $(OWN_LOGS)/idle_power.log 2>&1 & idle=$$!; \
+	$(MAKE) --no-print-directory idle_power_bad > $(OWN_LOGS)/idle_power_bad.log 2>&1 & idle_bad=$$!; \
+	report() { \
+		if [ $$2 -eq 0 ]; then \
+			echo "PASS  $$1"; \
+		elif grep -q "^$$1 " signoff/pending 2>/dev/null; then \
+			echo "OPEN  $$1, listed in signoff/pending"; \
 		else \
-			echo "FAIL  $$check, see $(OWN_LOGS)/$$check.log"; status=1; \
+			echo "FAIL  $$1, see $(OWN_LOGS)/$$1.log"; status=1; \
 		fi; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory $${check}_bad > $(OWN_LOGS)/$${check}_bad.log 2>&1; then \
-			echo "PASS  $${check} fails on its bad input"; \
+	}; \
+	report_bad() { \
+		if [ $$2 -eq 0 ]; then \
+			echo "PASS  $$1 fails on its bad input"; \
 		else \
-			echo "FAIL  $${check} on its bad input, see $(OWN_LOGS)/$${check}_bad.log"; status=1; \
+			echo "FAIL  $$1 on its bad input, see $(OWN_LOGS)/$${1}_bad.log"; status=1; \
 		fi; \
+	}; \
+	for check in $(OWN_CHECKS_SERIAL); do \
+		$(MAKE) --no-print-directory $$check > $(OWN_LOGS)/$$check.log 2>&1; report $$check $$?; \
 	done; \
+	for check in $(OWN_CHECKS_SERIAL); do \
+		$(MAKE) --no-print-directory $${check}_bad > $(OWN_LOGS)/$${check}_bad.log 2>&1; report_bad $$check $$?; \
+	done; \
+	wait $$idle; report idle_power $$?; \
+	wait $$idle_bad; report_bad idle_power $$?; \
 	exit $$status
 
 check: global_place
@@ -405,6 +437,18 @@ model_check_bad:
 	grep -E "^(PASS|FAIL)  " $(VIEW_CHECKS)/model_check_bad/check.log
 	grep -q "^FAIL  sample output setup, slow " $(VIEW_CHECKS)/model_check_bad/check.log
 	test `grep "^FAIL  " $(VIEW_CHECKS)/model_check_bad/check.log | grep -vc "^FAIL  sample output "` -eq 0
+	# the stated hold-side corrections with the report output's at the fast corner set to 0, which must
+	# fail on that correction alone
+	$(VIEW_SETTINGS) TIMING_CORNER=fast REPORT_DIR=$(VIEW_CHECKS)/model_check_bad MODEL_CHECK_SIDE=block \
+		$(VIEW_OPENROAD) scripts/model_check.tcl > $(VIEW_CHECKS)/model_check_bad/block_fast.log 2>&1
+	sed 's/^report output,fast,.*/report output,fast,0/' handoff/model_hold_corrections.csv \
+		> $(VIEW_CHECKS)/model_check_bad/model_hold_corrections.csv
+	! $(VIEW_SETTINGS) TIMING_CORNER=fast REPORT_DIR=$(VIEW_CHECKS)/model_check_bad MODEL_CHECK_SIDE=model \
+		MODEL_HOLD_CORRECTIONS=$(VIEW_CHECKS)/model_check_bad/model_hold_corrections.csv \
+		$(VIEW_OPENROAD) scripts/model_check.tcl > $(VIEW_CHECKS)/model_check_bad/check_corrections.log 2>&1
+	grep -E "^(PASS|FAIL)  " $(VIEW_CHECKS)/model_check_bad/check_corrections.log
+	test `grep -c "^FAIL  report output hold-side correction, fast " $(VIEW_CHECKS)/model_check_bad/check_corrections.log` -eq 1
+	test `grep -c "^FAIL  " $(VIEW_CHECKS)/model_check_bad/check_corrections.log` -eq 1
 
 # the abstract's size and pins against the die and the block terminals
 lef_check:
@@ -463,6 +507,10 @@ REVB = $(ORFS) FLOW_VARIANT=revb
 revb: final
 	$(MAKE) --no-print-directory revb_eco
 
+# Revision B's route: the nets that the ECO touched, as revisions C and D route (release 1.2), or every
+# net again with REVB_ROUTE=full (releases 1.0 and 1.1: 56 min 36 s in release run m4).
+REVB_ROUTE ?= incremental
+
 # the ECO steps alone, from revision A's final database. The last step runs its two goals with -j1:
 # do-gds reads the DEF that do-6_report writes, and under the lanes of make signoff a free job slot
 # let the two start together (release run m3 stopped so).
@@ -471,8 +519,13 @@ revb_eco:
 		ECO_INPUT_ODB=$(FINAL)/6_final.odb
 	$(STEP) revb_grt $(REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=5_1_grt \
 		ECO_INPUT_ODB=$(REVB_RESULTS)/5_0_pins.odb
+ifeq ($(REVB_ROUTE),full)
 	$(STEP) revb_route $(REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_route.tcl RUN_LOG_NAME_STEM=5_2_route \
 		ECO_INPUT_ODB=$(REVB_RESULTS)/5_1_grt.odb
+else
+	scripts/eco_route_rounds.sh $(STEP_LOG) revb_route $(REVB_RESULTS) $(WORK_HOME)/logs/asap7/$(TOP)/revb $(ECO_ROUTE_ROUNDS) \
+		$(REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_INPUT_ODB=$(REVB_RESULTS)/5_1_grt.odb
+endif
 	cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc
 	$(STEP) revb_final $(REVB) -j1 do-6_report do-gds
 
@@ -574,14 +627,21 @@ eco_layout_grt:
 		ECO_INPUT_ODB=$(ECO_START)/6_final.odb ECO_PATCH=$(ECO_RESULTS)/eco_patch.json \
 		ECO_SCAN_RECORD=$(SCAN_CHAINS)
 
-# The incremental route (flow/eco_route.tcl, ECO_ROUTE=incremental) stopped on DRT-1231 at a pin of
-# a net that the ECO did not touch, twice (run e1); the route of every net, as revision B's ECO
-# routes, is the default until it runs through.
-ECO_ROUTE ?= full
-ECO_ROUTE_SCRIPT = $(if $(filter incremental,$(ECO_ROUTE)),flow/eco_route.tcl,flow/eco_revb_route.tcl)
+# The route of the nets that the ECO touched (flow/eco_route.tcl), in rounds (scripts/eco_route_rounds.sh):
+# the router stopped on DRT-1231 at a pin of a kept net that a later iteration ripped up (run e1,
+# twice), and each round routes the nets of the pins that the last one named from their guides too.
+# ECO_ROUTE=full routes every net again (flow/eco_revb_route.tcl, 131 minutes for revision C in run e1).
+ECO_ROUTE ?= incremental
+ECO_ROUTE_ROUNDS ?= 4
+ECO_LOGS = $(WORK_HOME)/logs/asap7/$(TOP)/$(ECO_VARIANT)
 eco_layout_route:
-	$(STEP) $(ECO_VARIANT)_route $(ECO_VARIANT_FLOW) run RUN_SCRIPT=$(CURDIR)/$(ECO_ROUTE_SCRIPT) RUN_LOG_NAME_STEM=5_2_route \
+ifeq ($(ECO_ROUTE),full)
+	$(STEP) $(ECO_VARIANT)_route $(ECO_VARIANT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_route.tcl RUN_LOG_NAME_STEM=5_2_route \
 		ECO_INPUT_ODB=$(ECO_RESULTS)/5_1_grt.odb
+else
+	scripts/eco_route_rounds.sh $(STEP_LOG) $(ECO_VARIANT)_route $(ECO_RESULTS) $(ECO_LOGS) $(ECO_ROUTE_ROUNDS) \
+		$(ECO_VARIANT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_INPUT_ODB=$(ECO_RESULTS)/5_1_grt.odb
+endif
 
 eco_layout_final:
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

@@ -838,12 +838,41 @@ compared:
   The mean arrivals below, without port drivers, are the offsets for a chip that times the model against
   the budgets. They are those of release 1.1's final databases, measured by the model check of release
   run m4, with release 1.0's (run b0's database, which rebuilt release 1.0's flow) beside them.
-- The clock-to-output arcs are built from the late arrival only. The model holds setup and hold arcs for
-  the inputs at every corner, FF included, but no early clock-to-output delay, so a hold check at an
-  output uses the late arrival. The check compares the model's output hold with the block's hold taken at
-  the late arrival. At FF the model overstates hold at the outputs by the spread between early and late
-  launch: in release 1.1's revision A (run m4) 6.0 ps on ``dac_data[30]``, 7.7 ps on ``rpt_ready`` and
-  4.6 ps on ``reg_ack``.
+- The clock-to-output arcs are built from the late arrival only: ``write_timing_model`` writes one table
+  for each arc and cannot write an early one, so the models carry no early clock-to-output delay, and a
+  hold check at an output that reads them uses the late arrival. The model holds setup and hold arcs for
+  the inputs at every corner. The check compares the model's output hold with the block's hold taken at
+  the late arrival, and then the model's output hold less the hold-side correction below with the
+  block's hold at the early arrival: the corrected figure must lie at or under the block's, and within
+  the tolerance of it. A chip that times hold at the block's outputs from the models subtracts the
+  correction of the output group and corner from each such hold slack. The corrections are stated in
+  ``handoff/model_hold_corrections.csv``: the largest difference between the model's hold slack and the
+  block's at the early arrival over revisions A and B of release run m4 (``dac_data[30]``,
+  ``rpt_ready`` and ``reg_ack`` in each case), rounded up to the next 0.5 ps with at least 0.25 ps to
+  spare. ``make model_check_bad`` also runs the fast corner with the report output's correction set to
+  0 in a copy of the table, and must fail on that correction alone.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 28 24 24 24
+
+     * - Hold-side correction
+       - SS
+       - TT
+       - FF
+     * - sample output (``dac_*``)
+       - 11.0 ps (10.5 in m4)
+       - 8.0 ps (7.5)
+       - 6.0 ps (5.5)
+     * - report output (``rpt_ready``)
+       - 14.0 ps (13.7)
+       - 9.5 ps (9.1)
+       - 6.5 ps (5.8)
+     * - register output (``reg_ack``, ``reg_rdata``)
+       - 8.0 ps (7.5)
+       - 5.0 ps (4.4)
+       - 2.5 ps (2.2)
+
 - The reset pins are bounded at 500 ps with ``-ignore_clock_latency``, while their setup arcs subtract
   the capture clock's insertion delay. The model overstates their slack by that delay, 83.3 ps at SS
   and 51.4 ps at FF on ``core_rst_n`` in release 1.1's revision A (run m4). The check reports them without comparing them, and the reset pins

@@ -200,6 +200,34 @@ while { [llength $queue] } {
   odb::dbNet_destroy $net
   incr removed_logic
 }
+# A net that the rewiring left with its driver alone (an old read multiplexer output, with the dead
+# gates kept) and that the patch does not read: the router stops on a pin that no guide visits
+# (DRT-0222), so the driver's output is left open and the net goes.
+set opened 0
+foreach net [lsort -unique $lost_load] {
+  if { [dict exists $destroyed $net] || [dict exists $protected $net] || [$net isSpecial]
+       || [llength [$net getBTerms]] } {
+    continue
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend drivers $iterm
+    } else {
+      incr loads
+    }
+  }
+  if { $loads == 0 } {
+    foreach iterm $drivers {
+      $iterm disconnect
+    }
+    dict set destroyed $net 1
+    odb::dbNet_destroy $net
+    incr opened
+  }
+}
+note "nets left with their driver alone, the driver's output left open: $opened"
 set unwired 0
 foreach net [lsort -unique $lost_load] {
   if { [dict exists $destroyed $net] } {
@@ -622,25 +650,23 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
-# every net of a new cell stays open (the resizer moves loads between them), other nets are held
-set new_net_set [dict create]
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![dict exists $clock_nets $net] && [$net getSigType] ni { POWER GROUND } } {
-      dict set new_net_set $net 1
-    }
-  }
-}
+# Signal nets stay open: a dont_touch net stopped the resizer's load buffering (RSZ-3006) and its
+# cloning and buffer removal (ODB-0373) where a new cell reads an existing net, instead of being
+# skipped. The start's cells stay held, so an existing net can only gain a buffer or lose loads to
+# one; every such net is found by its pins against a copy taken here and loses its wires below.
+# Clock nets and nets held before stay held.
 set held_nets {}
+set net_pins [dict create]
 foreach net [$block getNets] {
   if { [$net getSigType] in { POWER GROUND } } {
     continue
   }
   if { [$net isDoNotTouch] } {
     lappend held_nets $net
-  } elseif { ![dict exists $new_net_set $net] } {
+  } elseif { [dict exists $clock_nets $net] } {
     $net setDoNotTouch 1
+  } elseif { [$net getWire] ne "NULL" } {
+    dict set net_pins $net [lsort [$net getITerms]]
   }
 }
 estimate_parasitics -global_routing
@@ -655,6 +681,13 @@ note [format "before repair, placement parasitics: worst setup slack %.1f ps, wo
   [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }]]
 # Setup only: placement parasitics misjudge hold on the routed start's own paths, which are held
 # and cannot change; the hold of the patch's paths is judged by sign-off on the routed result.
+# The resizer stops, rather than skipping the move, where a move would reconnect a held cell: gate
+# cloning and buffer removal on a net held dont_touch (ODB-0373), and load buffering where a net's
+# loads include a start cell (RSZ-3006, on an existing net and on a new net into a rewired D pin).
+# The repair therefore swaps the new cells' threshold voltage and sizes them up, and nothing else.
+set ::env(SKIP_GATE_CLONING) 1
+set ::env(SKIP_BUFFER_REMOVAL) 1
+set ::env(SETUP_MOVE_SEQUENCE) "vt_swap,sizeup"
 repair_timing_helper -setup
 note [format "after repair, placement parasitics: worst setup slack %.1f ps" \
   [expr { [sta::worst_slack_cmd max] * 1e12 }]]
@@ -689,6 +722,23 @@ foreach inst $locked {
 }
 check_placement -verbose
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
+
+# existing nets whose pins the repair changed: their wires go, and the route takes them from the
+# guides that the incremental global route just gave them
+set repaired_nets 0
+dict for {net pins} $net_pins {
+  if { [catch { $net getName }] } {
+    continue
+  }
+  if { [lsort [$net getITerms]] ne $pins } {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr repaired_nets
+    puts "  existing net changed by the repair: [$net getName]"
+  }
+}
+note "existing nets changed by the repair and routed again: $repaired_nets"
 
 
 # cells against the start

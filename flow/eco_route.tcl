@@ -6,6 +6,39 @@
 source [file join [file dirname [info script]] eco_load.tcl]
 
 set block [ord::get_db_block]
+
+# Pins that an earlier round's router found without an access point (DRT-1231, ECO_ACCESS_PINS, one
+# pin a line as the message names it). The router takes access points only for the pins of the nets
+# it routes from scratch, and stops when a repair iteration rips up a kept net through such a pin,
+# so those nets lose their wires too and are routed from their guides.
+set access_nets 0
+if { [info exists ::env(ECO_ACCESS_PINS)] && [file readable $::env(ECO_ACCESS_PINS)] } {
+  set file [open $::env(ECO_ACCESS_PINS)]
+  set pins [split [string trim [read $file]] \n]
+  close $file
+  foreach pin $pins {
+    if { $pin eq "" } {
+      continue
+    }
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr { $cut - 1 }]]]
+    if { $inst eq "NULL" } {
+      error "ECO_ACCESS_PINS names $pin, whose instance is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr { $cut + 1 }] end]]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      error "ECO_ACCESS_PINS names $pin, which is not a connected pin"
+    }
+    set net [$iterm getNet]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr access_nets
+      puts "wires taken out for a pin without access point: $pin, net [$net getName]"
+    }
+  }
+}
+puts "nets taken out for pins without access point: $access_nets"
+
 set unrouted 0
 set routed 0
 foreach net [$block getNets] {
@@ -20,15 +53,8 @@ foreach net [$block getNets] {
 }
 puts "nets to route: $unrouted; nets kept as routed: $routed"
 
-# Access points of every pin again, as the flow's global route stage takes them: the start's were
-# taken before the ECO, and the router's own pass in a session of its own covers only the pins of
-# the nets it routes, which left a pin of a rerouted scan enable net without one (DRT-1231).
-set pin_access_args ""
-append_env_var pin_access_args dbProcessNode -db_process_node 1
-append_env_var pin_access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var pin_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-log_cmd pin_access {*}$pin_access_args
-step_done pin_access
+# A pin_access of every pin ahead of the route did not help: the router takes its own access points
+# in its own run and stopped on DRT-1231 at the same pin with it (run e1), so it is not run.
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1]
@@ -46,6 +72,11 @@ if { ![design_is_routed] } {
   error "the ECO leaves unrouted nets"
 }
 step_done antennas
+
+# the repair on the routed extraction, as the route stage and the full ECO route run it, with the
+# clock network held (flow/route_repair.tcl); it routes the nets it touches in this session
+source [file join [file dirname [info script]] route_repair.tcl]
+step_done route_repair
 
 log_cmd filler_placement $::env(FILL_CELLS)
 check_placement

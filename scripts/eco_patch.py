@@ -5,8 +5,9 @@ the patched RTL.
 Both netlists are read as yosys JSON (flat, cells as black boxes; scripts/eco_netlists.ys). Their
 flip-flops are matched by name, the two hierarchy separators of the routed database ('/' for the
 units that synthesis kept, '.' for the others) read as one. Both are simulated with the same random
-words on the shared leaves (one round with ones and zeros equally likely, one with ones at 1/8,
-one at 7/8, so that an address decode or a state that needs many equal bits is reached): input ports, flip-flop states and memory outputs, with scan_en and
+words on the shared leaves (rounds with ones and zeros equally likely, with ones at 1/8 and 7/8, and
+at 1/32 and 31/32, so that an address decode, a state that needs many equal bits, or the OR of many
+valid bits is seen at both values): input ports, flip-flop states and memory outputs, with scan_en and
 test_mode at 0 (functional mode). Two registers that synthesis of one netlist merged and of the
 other kept apart are paired by the signature of their D input, and the simulation repeats until no
 pair is added.
@@ -14,9 +15,10 @@ pair is added.
 A register of the routed netlist whose D signature differs from that of its namesake, a new
 register and an output port whose signature differs are the patch's targets. Each target's cone in
 the synthesized netlist is copied gate by gate back to nets that the routed netlist already holds
-with the same signature (or its complement, through an inverter). A signature is trusted only where
-it is balanced (between 1% and 99% ones), so that a rare or constant net is rebuilt from its
-inputs rather than taken from a net that only looks the same in the simulation. The formal
+with the same signature (or its complement, through an inverter) and the same leaves. A signature
+is trusted only where it is informative (at least 16 ones and 16 zeros), so that a constant net is
+rebuilt from its inputs rather than taken from a net that only looks the same in the simulation;
+a two-input resubstitution over existing nets only where it is balanced (between 1% and 99% ones). The formal
 equivalence check of sign-off decides whether the patched database is right; this script finds the
 patch and fails where it cannot.
 
@@ -31,7 +33,7 @@ import sys
 
 LEAF_INDEX = {}
 ROUND = 4096
-ROUNDS = ("1/2", "1/8", "7/8", "1/2")
+ROUNDS = ("1/2", "1/8", "7/8", "1/2", "1/32", "31/32")
 WIDTH = ROUND * len(ROUNDS)
 MASK = (1 << WIDTH) - 1
 CONSTANT_ZERO_PORTS = ("scan_en", "test_mode")
@@ -203,6 +205,17 @@ def balanced(word):
     return WIDTH // 100 <= ones <= WIDTH - WIDTH // 100
 
 
+# Run e1's second patch copied the STATUS bits' stream-gate OR gate by gate (17 levels, -650 ps at
+# global route), since the OR of many valid bits is 1 in nearly every pattern and was never matched.
+# With the same leaves required, a signature with a few of each value is enough to stand for a net.
+INFORMATIVE = 16
+
+
+def informative(word):
+    ones = bin(word).count("1")
+    return INFORMATIVE <= ones <= WIDTH - INFORMATIVE
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cells", required=True)
@@ -235,6 +248,12 @@ def main():
                     bits &= rng.getrandbits(ROUND) & rng.getrandbits(ROUND)
                 elif bias == "7/8":
                     bits |= rng.getrandbits(ROUND) | rng.getrandbits(ROUND)
+                elif bias == "1/32":
+                    for _ in range(4):
+                        bits &= rng.getrandbits(ROUND)
+                elif bias == "31/32":
+                    for _ in range(4):
+                        bits |= rng.getrandbits(ROUND)
                 value |= bits << (index * ROUND)
             words[key] = value
         return words[key]
@@ -324,7 +343,7 @@ def main():
             continue
         if bit not in routed.bit_name:
             continue
-        if balanced(word_r):
+        if informative(word_r):
             by_value.setdefault(word_r, []).append(bit)
 
     new_cells = []
@@ -338,7 +357,7 @@ def main():
 
     counter = [0]
     resubstituted = [0]
-    signatures = list(by_value)
+    signatures = [w for w in by_value if balanced(w)]
 
     # A net of the routed netlist stands for one of the synthesized netlist only where both read the
     # same leaves: a signal that the random patterns hold nearly constant (an OR of many valid bits, say)
@@ -424,7 +443,7 @@ def main():
             return new_flop_nets[bit]
         word_s = value_s[bit]
         support_s = synth.support[bit]
-        if balanced(word_s) and bit not in new_support:
+        if informative(word_s) and bit not in new_support:
             if same_support(word_s, support_s):
                 made[bit] = {"existing": names(same_support(word_s, support_s))}
                 return made[bit]
@@ -438,6 +457,7 @@ def main():
                                            "Y": {"new": net}}})
                 made[bit] = {"new": net}
                 return made[bit]
+        if balanced(word_s) and bit not in new_support:
             found = resubstitute(word_s, support_s)
             if found:
                 master, inputs = found

@@ -36,6 +36,14 @@ set groups {
   {reset input} input {core_rst_n rpt_rst_n reg_rst_n}
 }
 
+# The model's clock-to-output arcs carry the late arrival only (write_timing_model writes one table
+# for each arc), so a hold check at an output that reads the model is optimistic by the difference
+# between the block's late and early arrival. The integration note states that correction for each
+# output group and corner (MODEL_HOLD_CORRECTIONS, a CSV of group, corner and ps); the check below
+# requires the model's hold slack less the stated correction to lie at or under the block's hold slack
+# at the early arrival, and within the tolerance of it.
+set corrections_file [setting MODEL_HOLD_CORRECTIONS $project/handoff/model_hold_corrections.csv]
+
 set lines {}
 set failures 0
 proc target {name passed figure} {
@@ -192,7 +200,7 @@ if {$side eq "block"} {
 # hand-off SDC of the corner. The wrapper has no registers, so a port delay that the SDC counts from
 # a reference register is counted from the clock arrival of the block's own reference instead.
 if {[catch {
-  foreach file [list $model $views/molalla_pru.lef.gz $views/molalla_pru_func_$corner.sdc.gz $block_table] {
+  foreach file [list $model $views/molalla_pru.lef.gz $views/molalla_pru_func_$corner.sdc.gz $block_table $corrections_file] {
     if {![file readable $file]} {
       error "cannot read $file"
     }
@@ -208,6 +216,20 @@ if {[catch {
       figure { dict set block_figures [lrange $line 1 2] [lrange $line 3 end] }
       default { error "unparsed line in $block_table: $line" }
     }
+  }
+  close $stream
+
+  set corrections {}
+  set stream [open $corrections_file]
+  foreach line [split [string trim [read $stream]] \n] {
+    if {[string match #* $line] || $line eq "group,corner,ps"} {
+      continue
+    }
+    set fields [split $line ,]
+    if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} {
+      error "unparsed line in $corrections_file: $line"
+    }
+    dict set corrections [lrange $fields 0 1] [lindex $fields 2]
   }
   close $stream
 
@@ -381,6 +403,20 @@ foreach {name direction patterns} $groups {
       lappend lines "      $label  $figure, not compared"
     } else {
       target $label [expr {abs($difference) <= $tolerance}] "$figure (at most [format %.1f $tolerance])"
+    }
+    if {$block_key ne $key} {
+      set label "$name hold-side correction, $corner"
+      set early [lindex [dict get $block_figures $key] 0]
+      if {![dict exists $corrections [list $name $corner]]} {
+        target $label 0 "no correction stated for $name at $corner in $corrections_file"
+        continue
+      }
+      set stated [dict get $corrections [list $name $corner]]
+      set corrected [expr {$model_slack - $stated}]
+      set spare [expr {$early - $corrected}]
+      target $label [expr {$spare >= -0.05 && $spare <= $tolerance}] [format \
+        "model %+.1f ps less the stated %.1f ps = %+.1f ps, block at the early arrival %+.1f ps, %.1f ps to spare (0 to %.1f)" \
+        $model_slack $stated $corrected $early $spare $tolerance]
     }
   }
 }
