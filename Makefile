@@ -507,9 +507,11 @@ REVB = $(ORFS) FLOW_VARIANT=revb
 revb: final
 	$(MAKE) --no-print-directory revb_eco
 
-# Revision B's route: the nets that the ECO touched, as revisions C and D route (release 1.2), or every
-# net again with REVB_ROUTE=full (releases 1.0 and 1.1: 56 min 36 s in release run m4).
-REVB_ROUTE ?= incremental
+# Revision B's route: every net again (releases 1.0 to 1.2: 56 min 36 s in release run m4), or with
+# REVB_ROUTE=incremental the nets that the ECO touched, as revisions C and D route. The incremental
+# route took about as long for C's 1,440 nets in run e2 (iterations of 14 to 15 minutes over the whole
+# die), so B keeps its route and its signed-off database; the incremental mode for B has not been run.
+REVB_ROUTE ?= full
 
 # the ECO steps alone, from revision A's final database. The last step runs its two goals with -j1:
 # do-gds reads the DEF that do-6_report writes, and under the lanes of make signoff a free job slot
@@ -634,12 +636,14 @@ eco_layout_grt:
 ECO_ROUTE ?= incremental
 ECO_ROUTE_ROUNDS ?= 4
 ECO_LOGS = $(WORK_HOME)/logs/asap7/$(TOP)/$(ECO_VARIANT)
+# pins that the rounds of an earlier run on the same start named, taken from the first round
+ECO_ACCESS_SEED ?= $(wildcard $(CURDIR)/eco/access_pins_$(ECO_VARIANT).txt)
 eco_layout_route:
 ifeq ($(ECO_ROUTE),full)
 	$(STEP) $(ECO_VARIANT)_route $(ECO_VARIANT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_route.tcl RUN_LOG_NAME_STEM=5_2_route \
 		ECO_INPUT_ODB=$(ECO_RESULTS)/5_1_grt.odb
 else
-	scripts/eco_route_rounds.sh $(STEP_LOG) $(ECO_VARIANT)_route $(ECO_RESULTS) $(ECO_LOGS) $(ECO_ROUTE_ROUNDS) \
+	ECO_ACCESS_SEED=$(ECO_ACCESS_SEED) scripts/eco_route_rounds.sh $(STEP_LOG) $(ECO_VARIANT)_route $(ECO_RESULTS) $(ECO_LOGS) $(ECO_ROUTE_ROUNDS) \
 		$(ECO_VARIANT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_INPUT_ODB=$(ECO_RESULTS)/5_1_grt.odb
 endif
 

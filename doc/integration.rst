@@ -157,21 +157,23 @@ Each is an ECO on the routed database of its start revision (``make revc_eco``, 
 change is taken from the patched RTL, which is synthesized as revision A's was. ``scripts/eco_patch.py``
 simulates the start's final netlist and that synthesis on the same random patterns, finds the 26 new
 registers and the 12 read-data registers of the register port whose next state changes, and copies their
-logic from the synthesis back to nets that the start already holds. ``flow/eco_apply.tcl`` adds that logic
-to the database by query: the 24 count flip-flops join leaf nets of the free ``core_clk`` tree and the two
-clip flags leaf nets of the precoder gate's tree, next to the logic they read; no clock cell is added,
-removed, resized or moved. The new flip-flops are scan flip-flops stitched into the core chains ahead of
-the nearest register on the same leaf, and the ECO writes its own chain record, which the scan shift check
-follows. The read multiplexer logic that the new one replaces is removed. At most 2% of the start's
-instances may be added, resized or moved; run e1 added 767 and removed 177 in revision C (1.03%).
+logic from the synthesis back to nets that the start already holds with the same function on the same
+leaves. ``flow/eco_apply.tcl`` adds that logic to the database by query: the 24 count flip-flops join leaf
+nets of the free ``core_clk`` tree and the two clip flags leaf nets of the precoder gate's tree, next to
+the logic they read; no clock cell is added, removed, resized or moved. The new flip-flops are scan
+flip-flops stitched into the core chains ahead of the nearest register on the same leaf, and the ECO
+writes its own chain record, which the scan shift check follows. The gates of the old read multiplexer
+stay in place with their outputs left open, since no start cell may move or go. At most 2% of the
+start's instances may be added, resized or moved; run e2 adds 759 cells (1.02%) and changes none.
 
 The register port's worst setup path, ``command_address[9]`` to the loop engine's ``delay_value[9]``,
 starts at the address register that the new read decode also reads, and the loop engine's other tight
 paths share nets with the read multiplexer. Every existing net that the patch reads with less than 40 ps of
-setup slack at the start feeds the patch through one buffer of its own (11 in run e1), and the ECO's repair
-may size and buffer only the new cells and nets. The ECO then routes every net again, as revision B's
-does, since the router's incremental mode stopped on a pin of a net the ECO did not touch (run e1's
-record); the route of revision C took 97 minutes and 25.9 GB.
+setup slack at the start feeds the patch through one buffer of its own (12 in run e2). The new cells are
+spread so that no 10 um tile takes more new cells than 12% of its own, and the ECO's repair may swap the
+threshold voltage of the new cells and size them, nothing else. The route then takes only the nets that
+the ECO touched; the repair on the routed extraction that follows, with the clock network held, may
+change other cells. Run e2's record (``runs/e2_revisions_cd.rst``) gives the attempts and their figures.
 
 Clocks
 ------

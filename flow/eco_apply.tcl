@@ -575,6 +575,69 @@ dict for { index length } $lengths {
   note "scan chain $index: $length registers"
 }
 
+# Spreading: run e2's incremental route stalled at about 2,000 violations, 1,946 of them in the one
+# 10 um tile where 148 new cells (the read multiplexer) joined 400 start cells (37%), while a tile of the
+# precoder with 74 new cells among 505 (15%) routed clean. A tile takes new cells up to ECO_TILE_SHARE
+# of its start cells (at least 10); the rest go to the nearest tiles with room, at the point of that
+# tile nearest their target. A share of 0.25 moved 20 cells and left 103 in the tile.
+set tile [expr { int(([info exists ::env(ECO_TILE_UM)] ? $::env(ECO_TILE_UM) : 10) * $dbu) }]
+set share [expr { [info exists ::env(ECO_TILE_SHARE)] ? $::env(ECO_TILE_SHARE) : 0.12 }]
+set tiles_x [expr { ([$core xMax] - [$core xMin]) / $tile + 1 }]
+set tiles_y [expr { ([$core yMax] - [$core yMin]) / $tile + 1 }]
+proc tile_of { x y } {
+  set i [expr { max(0, min($::tiles_x - 1, int(($x - [$::core xMin]) / $::tile))) }]
+  set j [expr { max(0, min($::tiles_y - 1, int(($y - [$::core yMin]) / $::tile))) }]
+  return [list $i $j]
+}
+set start_in_tile [dict create]
+foreach inst [$block getInsts] {
+  if { [dict exists $is_new $inst] || [[$inst getMaster] getType] ne "CORE" } {
+    continue
+  }
+  dict incr start_in_tile [tile_of {*}[center $inst]]
+}
+set new_in_tile [dict create]
+set spread 0
+foreach inst [lsort -command { apply { { a b } {
+    expr { [lindex [dict get $::position $a] 0] < [lindex [dict get $::position $b] 0] ? -1 : 1 } } } } $new_insts] {
+  lassign [dict get $position $inst] x y
+  lassign [tile_of $x $y] i0 j0
+  set best ""
+  for { set r 0 } { $r < max($tiles_x, $tiles_y) && $best eq "" } { incr r } {
+    set best_d ""
+    for { set i [expr { $i0 - $r }] } { $i <= $i0 + $r } { incr i } {
+      for { set j [expr { $j0 - $r }] } { $j <= $j0 + $r } { incr j } {
+        if { max(abs($i - $i0), abs($j - $j0)) != $r || $i < 0 || $j < 0 || $i >= $tiles_x || $j >= $tiles_y } {
+          continue
+        }
+        set start_cells [expr { [dict exists $start_in_tile [list $i $j]] ? [dict get $start_in_tile [list $i $j]] : 0 }]
+        set taken [expr { [dict exists $new_in_tile [list $i $j]] ? [dict get $new_in_tile [list $i $j]] : 0 }]
+        if { $start_cells == 0 || $taken >= max(10, int($share * $start_cells)) } {
+          continue
+        }
+        set tx [expr { min(max($x, [$core xMin] + $i * $tile + $dbu / 2), [$core xMin] + ($i + 1) * $tile - $dbu / 2) }]
+        set ty [expr { min(max($y, [$core yMin] + $j * $tile + $dbu / 2), [$core yMin] + ($j + 1) * $tile - $dbu / 2) }]
+        set d [expr { abs($tx - $x) + abs($ty - $y) }]
+        if { $best_d eq "" || $d < $best_d } {
+          set best_d $d
+          set best [list $i $j $tx $ty]
+        }
+      }
+    }
+  }
+  if { $best eq "" } {
+    error "no tile has room for [$inst getName]"
+  }
+  lassign $best i j tx ty
+  dict incr new_in_tile [list $i $j]
+  if { $i != $i0 || $j != $j0 } {
+    dict set position $inst [list $tx $ty]
+    incr spread
+  }
+}
+set fullest [lindex [lsort -integer -decreasing [dict values $new_in_tile]] 0]
+note "spreading: $spread of [llength $new_insts] new cells moved to a neighbouring tile; at most $fullest new cells in a tile"
+
 # Placement: the new cells at their targets, legalized with every other cell locked, so that no
 # cell of the start moves.
 foreach inst $new_insts {

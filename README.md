@@ -19,12 +19,11 @@ Release 1.1 is commit 2d0ae28 (tag `release-1.1`). Its release run m4 gave SIGNO
 bars on revisions A and B, and the own checks and view checks passed on both. The figures below are those
 of runs h1 and h1b, recorded in `runs/signoff.csv` at commit f7d4ac9, which m4 repeated byte for byte.
 `signoff/pending` holds no row. The RTL is frozen at commit 6e5ceeb and the testbench is locked.
-Revisions C and D, an ECO that adds two saturation counters to revisions A and B, are in progress. Their
-RTL, model and testbench changes are patches in `eco/`. Run e1 (`runs/e1_revisions_cd.rst`, scripts at
-commit fbea706, on m4's databases) built revision C's layout by ECO: sign-off passed timing at every
-corner (slack 36 of 36), but failed equivalence on two read-data bits, the frozen placement (177 removed
-gates) and the workload's gate-level run (STATUS bits 2 and 3); C is not signed off and D's route is
-running. Release history is in `doc/release_notes.rst`.
+Release 1.2 adds revisions C and D, an ECO that adds two saturation counters to revisions A and B; their
+RTL, model and testbench changes are patches in `eco/`, and neither is signed off yet. Run e1 built C
+with a faulty patch; run e2 (`runs/e2_revisions_cd.rst`, on m4's databases) rebuilds C with the mended
+patch finder and the incremental route, whose state the open list gives. Release history is in
+`doc/release_notes.rst`.
 
 | target | limit | A (h1, m4) | B (h1b, m4) | C | D |
 |---|---|---|---|---|---|
@@ -58,8 +57,11 @@ SS endpoints, and clock trees and idle power those of the own checks on each fin
 - Release 1.1's model check used a fixed 10 ps tolerance, 0.2 ps under revision B's bound of 10.2 ps.
   `make model_check` now derives each revision's tolerance from its own SPEF (9.8 ps A, 10.2 ps B on
   m4's databases); no `make signoff` run has used it yet.
-- The models hold no early clock-to-output arc, so output hold at FF is overstated by up to 7.7 ps
-  (`rpt_ready`, m4). No simulation or top-level run reads the netlist or LEF views.
+- The models hold no early clock-to-output arc (`write_timing_model` writes one table an arc). The
+  integration note gives a hold-side correction for each output group and corner, up to 14.0 ps for
+  `rpt_ready` at SS, and `make model_check` checks that it covers the block's early arrival (m4's A
+  views, with 0.3 to 0.5 ps to spare; a copy with one correction at 0 fails). No `make signoff` run has
+  used it yet.
 - A repair after routing costs a second detailed route of about 22 minutes (r4, r5, h1, m4; design
   review P8). In h1 and m4 it was one threshold-voltage swap for a miss of 0.6 ps at SS.
 - The cell count is 64% above the estimate after routing and 52% synthesized. No synthesis setting that
@@ -75,17 +77,14 @@ SS endpoints, and clock trees and idle power those of the own checks on each fin
 - Sign-off adds each memory's Liberty power to its stated power, so the IR drop is a safe-side estimate
   (sustained window since r2, record g1, bumps modelled by a footprint).
 - The hand-off carries one SPEF for the three corners, since the kit holds one RC corner (design review P9).
-- Revision C (run e1) fails sign-off: `equiv` finds `u_register_port.core_read_data[2]` and `[3]`
-  different from the patched RTL's synthesis, the gate-level workload reads STATUS bits 2 and 3 (the
-  stream gates) as open in the idle state, so the patch took an existing net for the gate-open status
-  that random simulation could not tell apart; and `frozen` fails placement on the 177 gates of the old
-  read multiplexer that the ECO removed, which the configuration does not yet list as an exception.
-  Revision D is not yet built. The patch finder now matches nets only with equal leaf support and
-  checks every target's leaves (it catches both bits on run e1's netlists), and the old gates stay in
-  place; neither fix has been through a layout and sign-off yet (record `runs/e1_revisions_cd.rst`).
-- The ECO's incremental detailed route stopped twice on DRT-1231 at a pin of a net the ECO did not touch
-  (run e1), so the ECO routes every net again: 131 minutes and 27.8 GB for revision C with its repair,
-  which puts `make signoff` with four revisions well above 5 h 30 min.
+- Revisions C and D are not signed off. Run e1's patch failed equiv on two STATUS bits; the mended
+  patch (run e2: 26 registers, 721 gates, 759 cells added, 1.02%) matches nets only on equal leaves and
+  passes its self-check. D's patch and global route are built; its route is not run.
+- The ECO's incremental route: run e1 stopped on DRT-1231 at an untouched scan enable net, e2's rounds
+  that route such nets from their guides got past two of them but stalled at about 1,970 violations in
+  one tile crowded with 148 new cells; the third attempt spreads the new cells (at most 12% of a tile's
+  own) and is the run in the record. `make signoff` with four revisions is estimated above 5 h 30 min
+  until an incremental route runs through.
 - The RTL, model and testbench patches of revisions C and D are in `eco/` and pass sign-off's design and
   bench checks; coverage, mutants and every layout check of C and D wait for the ECO.
 - The saturation run judges a read that returns 4,095 at the clearing edge that earlier reads of the same
@@ -108,7 +107,7 @@ and D, the patched model's tests and `signoff run signoff/molalla_pru_revc.toml 
 The other runs the flow through global placement with its checks (unconstrained endpoints, constraints
 that match nothing, legal macros, connected supplies) and the floorplan and scan check on the placed
 database and on a copy with a moved macro, which must fail. `signoff run --early` on the placed database
-comes last. On commit 00e4286 it took 16 min 39 s with an empty HOME.
+comes last. On commit 9b0eddf it took 17 min 53 s with an empty HOME (the last landing's CI).
 
 ## Build
 
@@ -133,12 +132,12 @@ comes last. On commit 00e4286 it took 16 min 39 s with an empty HOME.
     make netlist_check  the netlist view linked and compared with the final database: ports,
                         instances and every signal net's pins
     make revb_eco       the ECO's steps alone, on a work folder that holds revision A's final database
-    make signoff        all of the above for both revisions, both sign-off runs and the own checks
-                        (SIGNOFF_FLAGS=--release applies the release bars; each step's start, wall
-                        time and peak memory go to build/flow/steps.csv). After the views it runs
-                        two lanes of seven threads side by side: A's sign-off beside A's own checks,
-                        B's ECO beside A's hand-off and view checks, B's sign-off beside B's own
-                        checks, then B's hand-off and view checks
+    make signoff        all of the above for the four revisions, their sign-off runs, own checks and
+                        hand-off (SIGNOFF_FLAGS=--release applies the release bars; each step's start,
+                        wall time and peak memory go to build/flow/steps.csv), in two lanes of seven
+                        threads with no two detailed routes at once
+    make revc_eco       revision C, the ECO on revision A's final database (revd_eco: D on B's), one
+                        stage at a time with ECO_STAGES (patch grt route final)
     make own_checks     the own checks on the final database, and each on its bad input
     make check          placement checks
     make floorplan_check   floorplan and scan targets
