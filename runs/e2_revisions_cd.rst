@@ -84,3 +84,26 @@ past both pins. Violations after each iteration: 4,763 (the first, over the whol
 for the route of every net in run e1. The marker report after the tenth iteration placed all 136 in the
 same tile as before (x 40 to 50 um, y 60 to 70 um), where the rewired read-data registers and the new
 read multiplexer's nets meet; the iterations there take about 4 minutes each.
+
+The iterations after the tenth gave 136, 136, 135, 135 and 135 violations (fifteenth iteration at about
+06:20 UTC), all in that tile: the spreading halved the early counts but left the tile's crowding, which
+comes from the nets that converge on the rewired read-data registers rather than from the number of
+new cells. The run was left going at the end of the working block; its end, the repair on the routed
+extraction, the final step and the sign-off of C are not part of this record. Revision D's patch and
+global route are built with the second attempt's settings (without the spreading); its route was not run.
+
+Next fix, not yet run: take the wires of every kept net with a pin in a tile that the router's markers
+crowd (here the one tile) out as well, so that the router can rearrange that tile as the route of every
+net does, or route every net (``ECO_ROUTE=full``), which ran to 0 violations in run e1.
+
+Other figures of this block
+---------------------------
+
+- ``make model_check model_check_bad REVISION=A`` on m4's revision A views with the hold-side
+  corrections: every line passed, the corrections with 0.3 to 0.5 ps to spare at SS; the bad input with
+  the report output's fast correction at 0 failed on that line alone (-5.8 ps to spare) and on nothing
+  else.
+- ``make own_checks OWN_CHECKS="outline idle_power"`` on m4's revision A, with the idle power check and
+  its bad input beside the others: all four passed as expected (the idle power check passes, its bad
+  input fails), exit status 0.
+- CI: .ci/run on a fresh clone of 98a02c9 with an empty HOME passed in 18 min 43 s (exit status 0), beside the route of attempt three.

@@ -80,11 +80,12 @@ SS endpoints, and clock trees and idle power those of the own checks on each fin
 - Revisions C and D are not signed off. Run e1's patch failed equiv on two STATUS bits; the mended
   patch (run e2: 26 registers, 721 gates, 759 cells added, 1.02%) matches nets only on equal leaves and
   passes its self-check. D's patch and global route are built; its route is not run.
-- The ECO's incremental route: run e1 stopped on DRT-1231 at an untouched scan enable net, e2's rounds
-  that route such nets from their guides got past two of them but stalled at about 1,970 violations in
-  one tile crowded with 148 new cells; the third attempt spreads the new cells (at most 12% of a tile's
-  own) and is the run in the record. `make signoff` with four revisions is estimated above 5 h 30 min
-  until an incremental route runs through.
+- The ECO's incremental route has not run through. Run e1 stopped on DRT-1231 at an untouched scan
+  enable net; e2's rounds route such nets from their guides and got past two of them, but stalled at
+  about 1,970 violations in one 10 um tile where the read multiplexer's 148 new cells and nets meet; the
+  third attempt spreads the new cells (at most 12% of a tile's own) and stood at 135 violations, all in
+  that tile, after 15 iterations when this block ended. The route of every net (131 min in e1) is the
+  fallback, which puts `make signoff` with four revisions above its aim of 5 h 30 min.
 - The RTL, model and testbench patches of revisions C and D are in `eco/` and pass sign-off's design and
   bench checks; coverage, mutants and every layout check of C and D wait for the ECO.
 - The saturation run judges a read that returns 4,095 at the clearing edge that earlier reads of the same
@@ -107,7 +108,7 @@ and D, the patched model's tests and `signoff run signoff/molalla_pru_revc.toml 
 The other runs the flow through global placement with its checks (unconstrained endpoints, constraints
 that match nothing, legal macros, connected supplies) and the floorplan and scan check on the placed
 database and on a copy with a moved macro, which must fail. `signoff run --early` on the placed database
-comes last. On commit 9b0eddf it took 17 min 53 s with an empty HOME (the last landing's CI).
+comes last. On commit 98a02c9 it took 18 min 43 s with an empty HOME, beside a detailed route.
 
 ## Build
 
