@@ -179,19 +179,22 @@ A report is accepted at an rpt_clk edge at which ``rpt_valid`` and ``rpt_ready``
 ``rpt_data`` is written into the FIFO at that edge. The sender may change ``rpt_valid`` and ``rpt_data``
 at any edge at which no report is accepted.
 
-``rpt_ready`` is low for the 15 rpt_clk cycles after each acceptance, so at most one report is accepted in
-16 cycles. It is also low while the four-word FIFO is full and while either side of the FIFO is in reset,
-and it rises within 8 rpt_clk cycles after the later of ``rpt_rst_n`` and ``core_rst_n`` has risen.
+``rpt_ready`` is low for the 15 rpt_clk cycles after each acceptance unless a reset clears the pacing,
+so at most one report is accepted in 16 cycles. It is also low while the four-word FIFO is full and while
+either side of the FIFO is in reset, and it rises within 8 rpt_clk cycles after the later of ``rpt_rst_n``
+and ``core_rst_n`` has risen. A report can be accepted again at the 16th rpt_clk edge after an acceptance
+unless the FIFO is full or either side of the FIFO is in reset.
 
 Because ``rpt_ready`` is registered, it can stay high for up to three rpt_clk edges after either reset pin
 falls, and it is low from the third rpt_clk edge after the fall. A report accepted at one of these three
 edges is discarded by the reset.
 
-The engine takes a report from the FIFO once no other report is in progress and two edges have passed
-since a register write took effect, and handles it in eight core_clk cycles. At the full report rate the
-FIFO therefore holds at most one report. At the worst phase of rpt_clk, the coefficients of a report are
-in use within 11 and its matrix within 13 core_clk edges of the accepting rpt_clk edge, or within 10 and
-12 when no register write is in progress, against the limit of 14 (specification, Apply sequence).
+The engine takes a report from the FIFO once no other report is in progress and, after a register write,
+from the edge that Where requests meet gives, and handles it in eight core_clk cycles. At the full report
+rate the FIFO therefore holds at most one report. At the worst phase of rpt_clk, the coefficients of a
+report are in use within 11 and its matrix within 13 core_clk edges of the accepting rpt_clk edge, or
+within 10 and 12 when no register write is in progress, against the limit of 14 (specification, Apply
+sequence).
 
 Register port
 -------------
@@ -260,13 +263,17 @@ and RC read-only and cleared by the read, as given under Saturation counts.
    * - 0x003
      - GAINS
      - RW
-     - [3:0] KP_PHASE, [7:4] KI_PHASE, [11:8] KP_TIMING, [15:12] KI_TIMING
+     - [3:0] KP_PHASE, [7:4] KI_PHASE, [11:8] KP_TIMING, [15:12] KI_TIMING. With a far end whose
+       errors lag the applied phase and delay by one or two reports, the reset value holds the loops
+       stable for LOG2N 0 to 3. A longer average needs larger KP and KI shifts: at LOG2N 4, KP 4 and KI 8
+       in both loops (0x8484)
      - 0x6262
    * - 0x004
      - STATUS
      - RO
-     - [0] engine busy, [1] FIFO not empty, [2] stream 0 gate open, [3] stream 1 gate open,
-       [4] precoder gate open
+     - [0] a report, or the apply sequence of a DELAY or PHASE write, in progress in the engine,
+       [1] a report accepted and not yet taken by the engine, seen two or three core_clk edges after the
+       accepting rpt_clk edge, [2] stream 0 gate open, [3] stream 1 gate open, [4] precoder gate open
      - none
    * - 0x005
      - REPORTS
@@ -425,14 +432,16 @@ Order between a report and a register access is otherwise free.
      - low-half reads of COEF0, COEF1 and both histories
      - There is one holding register for all four. A high-half read returns the high half of the last
        low-half read, whatever its address. After the low halves of A and then B, a high-half read of A
-       returns B's high half. Before the first low-half read after power-up it is undefined.
+       returns B's high half. Before the first low-half read after power-up it is undefined. It is not
+       cleared by a reset.
    * - CTRL, AVG, GAINS, DELAY0-1, PHASE0-3 writes
      - register write and a report in progress
      - The write takes effect only at an edge at which the engine is idle and no report enters it, so a
        report is either entirely before or entirely after it, and the write waits for at most one report
-       sequence. A report may enter the engine from the second edge after the write has taken effect,
-       while a DELAY or PHASE write's apply sequence is still running, so it waits at most one cycle for
-       the write. The two sequences never use the same memory or register in one cycle.
+       sequence. A report may enter the engine from the next edge after a CTRL, AVG or GAINS write has
+       taken effect, and from the second edge after a DELAY or PHASE write, while that write's apply
+       sequence is still running, so it waits at most one cycle for the write. The two sequences never use
+       the same memory or register in one cycle.
    * - DELAYs or PHASEp while its loop is enabled
      - register write and later reports
      - The written value replaces the accumulator and the frequency accumulator is cleared. The loop
@@ -466,18 +475,19 @@ Resets in mid-transfer
 A register request that has not been acknowledged when ``reg_rst_n`` or ``core_rst_n`` falls is dropped
 and gets no acknowledge, unless the core side has already completed it. Such a request can still be
 acknowledged at the first or second reg_clk edge after the fall, and its access is complete. A write of a
-dropped request may or may not have taken effect, and a dropped read of SATCOUNT0 or SATCOUNT1 may or
-may not have cleared its count. The master lowers ``reg_req`` and raises it again after
-the reset pin has risen. A request raised while a reset is asserted, or at any time after it, is served
-once both sides of the handshake are out of reset, and the first such request is acknowledged within 8
-reg_clk cycles of the later of reset release and the edge that samples ``reg_req`` high. Control registers
-keep their values through a register reset alone.
+dropped request may or may not have taken effect, and a dropped read of SATCOUNT0 or SATCOUNT1 may or may
+not have cleared its count. The master lowers ``reg_req`` at least one reg_clk cycle before the reset pin
+rises (the later pin where both are low) and raises it again after the pin has risen. A request raised
+while a reset is asserted, or at any time after it, is served once both sides of the handshake are out of
+reset, and the first such request is acknowledged within 8 reg_clk cycles of the later of reset release
+and the edge that samples ``reg_req`` high. Control registers keep their values through a register reset
+alone.
 
 When ``rpt_rst_n`` or ``core_rst_n`` is asserted, ``rpt_ready`` goes low as stated under Report port.
-Reports in the FIFO that the
-engine has not taken are lost. A report that the port has not accepted stays with the sender, and is
-accepted after the reset if the sender still offers it. A report that the engine has taken before a
-report reset alone is completed.
+The engine can take a report from the FIFO up to the second core_clk edge after the pin falls and none
+later, since the FIFO's read side is in reset from then on. After a report reset alone, a report so taken
+is completed. The other reports in the FIFO are lost. A report that the port has not accepted stays with
+the sender, and is accepted after the reset if the sender still offers it.
 
 When ``core_rst_n`` is asserted, samples in the pipeline are lost and ``dac_valid`` goes low.
 

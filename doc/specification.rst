@@ -363,18 +363,17 @@ entries at X+2 to X+4, loads the tap registers at X+3 and the matrix register at
 at edge 6 thus follows edges 7 to 12 of the table. DELAYs loads dacc_s = ``{wdata[15:0], 8'b0}``, clamped
 to 16646143, and clears tfreq_s. PHASEp loads phase_p = ``wdata[15:0]`` and clears freq_p. Every apply
 sequence, of a report or of a DELAY or PHASE write, reloads both streams' integer delays and tap registers
-and the whole matrix register from the current loop state. The tap registers and the matrix register are
-not reset, so they are defined only after the first apply sequence following the core reset.
+and the whole matrix register from the current loop state.
 
 A register write that touches the engine (CTRL, AVG, GAINS, DELAY0, DELAY1, PHASE0 to PHASE3) takes
 effect only at an edge at which the engine is idle and no report enters it. A write therefore waits for
 at most one report sequence, and the register port acknowledges it only after it has taken effect. A
-report may enter the engine's report register from the second edge after a write takes effect, while
-the write's apply sequence is still running. The two sequences then never use the same memory or register
-in one cycle, because the write reads the sin/cos table at X+1 to X+4 and loads the matrix at X+5, while
-the report is registered at X+2 at the earliest and reads the sin/cos table at X+5 to X+8. A write never
-takes effect at the edge at which a waiting report could enter, so a report waits at most one cycle for a
-register write.
+report may enter the engine's report register from the next edge after a CTRL, AVG or GAINS write takes
+effect, and from the second edge after a DELAY or PHASE write takes effect, while that write's apply
+sequence is still running. The two sequences then never use the same memory or register in one cycle,
+because the write reads the sin/cos table at X+1 to X+4 and loads the matrix at X+5, while the report is
+registered at X+2 at the earliest and reads the sin/cos table at X+5 to X+8. A write never takes effect at
+the edge at which a waiting report could enter, so a report waits at most one cycle for a register write.
 
 At the worst phase of rpt_clk, the coefficients of a report are in use within 11 and its matrix within
 13 core_clk edges of the accepting rpt_clk edge, against the limit of 14. When no register write is in
@@ -498,7 +497,8 @@ Each reset alone has this effect.
      - Every control register of the core domain to its reset value, including the loop state, sums, fill
        count, report count, history write index, word counts and pipeline valid bits, and through the
        crossings the FIFO and both sides of the handshake. CTRL returns to MUTE set with both loops off.
-     - Memory contents (coefficient, sin/cos and history tables), tap registers and matrix register
+     - Memory contents (coefficient, sin/cos and history tables). The tap registers and the matrix
+       register are not reset and are undefined until the next apply sequence.
    * - rpt_rst_n
      - Report port, pacing and both sides of the FIFO. Reports in the FIFO that the engine has not taken
        are lost.
