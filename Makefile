@@ -138,7 +138,8 @@ signoff_step_c signoff_step_d: signoff_step_%:
 own_checks_step_c own_checks_step_d: own_checks_step_%:
 	$(STEP) own_checks_$* $(MAKE) --no-print-directory own_checks FINAL=$(WORK_HOME)/results/asap7/$(TOP)/rev$* \
 		OWN_LOGS=$(WORK_HOME)/rev$*_checks CHECKS=$(CURDIR)/build/checks/rev$* \
-		SCAN_CHAINS=$(WORK_HOME)/reports/asap7/$(TOP)/rev$*/scan_chains.txt
+		SCAN_CHAINS=$(WORK_HOME)/reports/asap7/$(TOP)/rev$*/scan_chains.txt \
+		IDLE_POWER_BENCH=$(ECO_SOURCE)/tb/molalla_pru_tb.sv
 
 signoff_step_a:
 	$(STEP) signoff_a signoff run signoff/$(TOP).toml -D flow=$(FLOW_NAME) $(SIGNOFF_FLAGS) -j $(NUM_CORES)
@@ -323,16 +324,19 @@ clock_tree_bad:
 	grep -q "^FAIL  core_clk input port registers" $(CHECKS)/clock_tree_bad/clock_tree_slow.rpt
 
 IDLE_POWER_BAD = $(CHECKS)/idle_power_bad
+# the workload's bench: the revision's own (revisions C and D: the patched copy's, own_checks_step_c, d)
+IDLE_POWER_BENCH ?= $(CURDIR)/tb/molalla_pru_tb.sv
 
 idle_power:
-	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) REPORT_DIR=$(CHECKS)/idle_power $(OPENROAD) scripts/idle_power.tcl
+	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) BENCH=$(IDLE_POWER_BENCH) REPORT_DIR=$(CHECKS)/idle_power \
+		$(OPENROAD) scripts/idle_power.tcl
 
 # a netlist copy whose precoder and stream clock gates never close, which must fail on the idle ratio
 idle_power_bad:
 	mkdir -p $(IDLE_POWER_BAD)
 	NETLIST=$(FINAL)/6_final.v BROKEN_NETLIST=$(IDLE_POWER_BAD)/gates_open.v tclsh tests/cases/idle_power_gates_open.tcl
-	! FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) NETLIST=$(IDLE_POWER_BAD)/gates_open.v REPORT_DIR=$(IDLE_POWER_BAD) \
-		$(OPENROAD) scripts/idle_power.tcl > $(IDLE_POWER_BAD)/check.log
+	! FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(FINAL) NETLIST=$(IDLE_POWER_BAD)/gates_open.v BENCH=$(IDLE_POWER_BENCH) \
+		REPORT_DIR=$(IDLE_POWER_BAD) $(OPENROAD) scripts/idle_power.tcl > $(IDLE_POWER_BAD)/check.log
 	cat $(IDLE_POWER_BAD)/check.log
 	grep -q "^PASS  idle activity " $(IDLE_POWER_BAD)/check.log
 	grep -q "^FAIL  idle ratio " $(IDLE_POWER_BAD)/check.log
@@ -629,11 +633,14 @@ eco_layout_grt:
 		ECO_INPUT_ODB=$(ECO_START)/6_final.odb ECO_PATCH=$(ECO_RESULTS)/eco_patch.json \
 		ECO_SCAN_RECORD=$(SCAN_CHAINS)
 
-# The route of the nets that the ECO touched (flow/eco_route.tcl), in rounds (scripts/eco_route_rounds.sh):
-# the router stopped on DRT-1231 at a pin of a kept net that a later iteration ripped up (run e1,
-# twice), and each round routes the nets of the pins that the last one named from their guides too.
-# ECO_ROUTE=full routes every net again (flow/eco_revb_route.tcl, 131 minutes for revision C in run e1).
-ECO_ROUTE ?= incremental
+# The route of revisions C and D: every signal wire taken out and every net routed again from its guide
+# (flow/eco_revb_route.tcl, revision B's; 131 minutes for revision C in run e1, down to 0 violations).
+# ECO_ROUTE=incremental routes only the nets that the ECO touched (flow/eco_route.tcl), in rounds
+# (scripts/eco_route_rounds.sh): the router stopped on DRT-1231 at a pin of a kept net that a later
+# iteration ripped up (run e1, twice), and each round routes the nets of the pins that the last one
+# named from their guides too. That mode has not run to 0 violations: in run e2 it stood at 135 after 15
+# iterations, all in the tile of the new read multiplexer, and its database then fails sign-off.
+ECO_ROUTE ?= full
 ECO_ROUTE_ROUNDS ?= 4
 ECO_LOGS = $(WORK_HOME)/logs/asap7/$(TOP)/$(ECO_VARIANT)
 # pins that the rounds of an earlier run on the same start named, taken from the first round

@@ -171,9 +171,13 @@ starts at the address register that the new read decode also reads, and the loop
 paths share nets with the read multiplexer. Every existing net that the patch reads with less than 40 ps of
 setup slack at the start feeds the patch through one buffer of its own (12 in run e2). The new cells are
 spread so that no 10 um tile takes more new cells than 12% of its own, and the ECO's repair may swap the
-threshold voltage of the new cells and size them, nothing else. The route then takes only the nets that
-the ECO touched; the repair on the routed extraction that follows, with the clock network held, may
-change other cells. Run e2's record (``runs/e2_revisions_cd.rst``) gives the attempts and their figures.
+threshold voltage of the new cells and size them, nothing else. The route then takes out every signal
+wire and routes every net again from its guide, the guides of the touched nets coming from the ECO's
+incremental global route; the cells and the clock tree stay where they are, but every signal wire and
+clock wire may change. The repair on the routed extraction that follows, with the clock network held, may
+change other cells. The route of the touched nets alone (``ECO_ROUTE=incremental``) has not run to zero
+violations. Run e2's record (``runs/e2_revisions_cd.rst``) gives the attempts of the incremental route,
+and run n1's (``runs/n1_revision_c.rst``) revision C's route of every net.
 
 Clocks
 ------
@@ -850,8 +854,9 @@ compared:
   correction of the output group and corner from each such hold slack. The corrections are stated in
   ``handoff/model_hold_corrections.csv``: the largest difference between the model's hold slack and the
   block's at the early arrival over revisions A and B of release run m4 (``dac_data[30]``,
-  ``rpt_ready`` and ``reg_ack`` in each case), rounded up to the next 0.5 ps with at least 0.25 ps to
-  spare. ``make model_check_bad`` also runs the fast corner with the report output's correction set to
+  ``rpt_ready`` and ``reg_ack`` in each case) and revision C of run n1, rounded up to the next 0.5 ps
+  with at least 0.25 ps to spare. Revision C's register output at FF (2.6 ps, ``reg_rdata[1]`` early
+  against ``reg_ack`` in the model) set that figure; revision D's views have not been checked yet. ``make model_check_bad`` also runs the fast corner with the report output's correction set to
   0 in a copy of the table, and must fail on that correction alone.
 
   .. list-table::
@@ -873,7 +878,7 @@ compared:
      * - register output (``reg_ack``, ``reg_rdata``)
        - 8.0 ps (7.5)
        - 5.0 ps (4.4)
-       - 2.5 ps (2.2)
+       - 3.0 ps (2.2 in m4, 2.6 in n1's revision C)
 
 - The reset pins are bounded at 500 ps with ``-ignore_clock_latency``, while their setup arcs subtract
   the capture clock's insertion delay. The model overstates their slack by that delay, 83.3 ps at SS

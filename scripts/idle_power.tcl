@@ -16,6 +16,9 @@ if {$spef ne "placement"} {
   set spef [file normalize $spef]
 }
 set folder [file normalize [setting REPORT_DIR $project/build/checks/idle_power]]
+# the revision's own bench: revisions C and D read ID and the saturation counts, which revision A's
+# bench does not expect (BENCH, the patched copy's bench for them)
+set bench [file normalize [setting BENCH $project/tb/molalla_pru_tb.sv]]
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
@@ -69,6 +72,7 @@ if {[catch {
   }
   note "idle power of $netlist"
   note "database $odb"
+  note "bench $bench"
   read_db $odb
   set block [ord::get_db_block]
   set models [gate::models $block $folder]
@@ -94,7 +98,7 @@ if {[catch {
   exec verilator --binary --timing --trace -j 4 --top-module idle_power_top --Mdir $folder/obj \
     -o idle_power_top --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-    $project/scripts/idle_power.sv $project/tb/molalla_pru_tb.sv $folder/netlist.v {*}$models >& $folder/build.log
+    $project/scripts/idle_power.sv $bench $folder/netlist.v {*}$models >& $folder/build.log
   set build_time [elapsed $started]
 
   set started [clock seconds]

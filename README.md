@@ -18,32 +18,35 @@ Release 1.1's routed database (run h1), coloured by unit: stream 0's memories on
 Release 1.1 is commit 2d0ae28 (tag `release-1.1`). Its release run m4 gave SIGNOFF PASS with the release
 bars on revisions A and B, and the own checks and view checks passed on both. The figures below are those
 of runs h1 and h1b, recorded in `runs/signoff.csv` at commit f7d4ac9, which m4 repeated byte for byte.
-`signoff/pending` holds no row. The RTL is frozen at commit 6e5ceeb and the testbench is locked.
+The RTL is frozen at commit 6e5ceeb and the testbench is locked.
 Release 1.2 adds revisions C and D, an ECO that adds two saturation counters to revisions A and B; their
 RTL, model and testbench changes are patches in `eco/`, and neither is signed off yet. Run e1 built C
-with a faulty patch; run e2 (`runs/e2_revisions_cd.rst`, on m4's databases) rebuilds C with the mended
-patch finder and the incremental route, whose state the open list gives. Release history is in
-`doc/release_notes.rst`.
+with a faulty patch and run e2 with the mended patch finder and the incremental route, which did not
+converge. Run n1 (`runs/n1_revision_c.rst`, commit 3d692a2 with this record's changes) rebuilt A from
+an empty work folder (SIGNOFF PASS, m4's figures) and built C with the route of every net: sign-off
+passes every check of C but one, frozen placement, where the route repair moved one start cell by one
+site; that miss stands in `signoff/pending`, so C's sign-off reads SIGNOFF OPEN. Revision D has not been
+built with the route of every net. Release history is in `doc/release_notes.rst`.
 
-| target | limit | A (h1, m4) | B (h1b, m4) | C | D |
+| target | limit | A (h1, m4) | B (h1b, m4) | C (n1) | D |
 |---|---|---|---|---|---|
-| core_clk setup, func | 1.0 ns, 30 ps uncertainty, 5% derates | SS +14.8 ps, TT +292 ps, FF +362 ps | SS +10.4 ps, TT +195 ps, FF +262 ps | not yet built | not yet built |
-| hold, func and shift | 8 ps uncertainty | SS +29.2 ps, TT +16.6 ps, FF +11.4 ps | SS +29.3 ps, TT +16.6 ps, FF +11.4 ps | not yet built | not yet built |
-| port budgets, setup at SS | sample input 400 ps (A) or 500 ps (B), DAC output 400 ps (A) or 480 ps (B), report bus 560 ps on the west (A) or north (B) edge | sample +168.8 ps, DAC +373.4 ps, report +179.2 ps | sample +68.6 ps, DAC +294.4 ps, report +180.2 ps | not yet built | not yet built |
-| sample port registers | within 50 ps of the mean arrival (35 ps in the design review) | 17.9 ps at SS | 18.9 ps at SS | not yet built | not yet built |
-| clock trees | core_clk insertion 400 ps and skew 120 ps at SS, clock-pin slew 60 ps at TT | 316.5 ps, 77.9 ps, 49.7 ps | 314.5 ps, 76.2 ps, 51.7 ps | not yet built | not yet built |
-| hold cells | at most 2,179 (half of release 1.0's) | 992 after the tree + 60 at global route = 1,052 | the same, none added | not yet built | not yet built |
-| changed cells | at most 2% (B) | \- | 0% (none) | not yet built | not yet built |
-| throughput and latency | 2.0 samples per cycle, sample latency at most 13 cycles and equal, report to taps in use at most 14 cycles | 2.0, 11.5 cycles and equal, 9 (taps) and 11 (matrix) | the same | not yet built | not yet built |
-| cells | estimate 48,000 | 72,765 synthesized, 78,521 after routing, 9,854.7 um2 (sign-off) | the same | not yet built | not yet built |
-| outline | 1.6:1, 54%, die at most 24,301 um2 | die 193.968 x 125.280 um (24,300 um2) | the same | not yet built | not yet built |
-| SLVT share | at most 25% | 0.19% | 0.19% | not yet built | not yet built |
-| static IR drop, full load | 2% per rail | VDD 1.79%, VSS 1.55% at 79.0 mW | VDD 1.79%, VSS 1.55% at 79.0 mW | not yet built | not yet built |
-| idle power | at most 15% of full load | 3.2% (1.295 of 40.131 mW, TT) | 3.2% (1.295 of 40.130 mW, TT) | not yet built | not yet built |
-| mutants | 85% of all, 70% in control | 28 of 30 in m4 (29 of 30 in h1's release-bar run), 20 of 20 in control | 29 of 30 in m4 and in h1b's release-bar run, 20 of 20 in control | not yet built | not yet built |
-| DRC | no marker beyond a stock block's | none | none | not yet built | not yet built |
-| other sign-off checks | slew and capacitance (Liberty), coverage (90% lines and branches), LVS, routing, equivalence, gate-level bench, crossings | pass | pass | not yet built | not yet built |
-| scan shift, four-state simulation | own scripts | pass, 16 chains | pass, 16 chains | not yet built | not yet built |
+| core_clk setup, func | 1.0 ns, 30 ps uncertainty, 5% derates | SS +14.8 ps, TT +292 ps, FF +362 ps | SS +10.4 ps, TT +195 ps, FF +262 ps | SS +6.4 ps, TT +289 ps, FF +364 ps | not yet built |
+| hold, func and shift | 8 ps uncertainty | SS +29.2 ps, TT +16.6 ps, FF +11.4 ps | SS +29.3 ps, TT +16.6 ps, FF +11.4 ps | SS +28.3 ps, TT +16.8 ps, FF +11.1 ps | not yet built |
+| port budgets, setup at SS | sample input 400 ps (A) or 500 ps (B), DAC output 400 ps (A) or 480 ps (B), report bus 560 ps on the west (A) or north (B) edge | sample +168.8 ps, DAC +373.4 ps, report +179.2 ps | sample +68.6 ps, DAC +294.4 ps, report +180.2 ps | A's budgets, pass in sign-off's slack check (`port_group_slack.py` not run) | not yet built |
+| sample port registers | within 50 ps of the mean arrival (35 ps in the design review) | 17.9 ps at SS | 18.9 ps at SS | 20.1 ps at SS | not yet built |
+| clock trees | core_clk insertion 400 ps and skew 120 ps at SS, clock-pin slew 60 ps at TT | 316.5 ps, 77.9 ps, 49.7 ps | 314.5 ps, 76.2 ps, 51.7 ps | 317.8 ps, 79.2 ps, 51.0 ps | not yet built |
+| hold cells | at most 2,179 (half of release 1.0's) | 992 after the tree + 60 at global route = 1,052 | the same, none added | A's, none added | not yet built |
+| changed cells | at most 2% (B) | \- | 0% (none) | 1.06% (759 added, 31 resized, 1 moved) | not yet built |
+| throughput and latency | 2.0 samples per cycle, sample latency at most 13 cycles and equal, report to taps in use at most 14 cycles | 2.0, 11.5 cycles and equal, 9 (taps) and 11 (matrix) | the same | 2.0, 11.5 cycles and equal, 9 (taps) and 11 (matrix) | not yet built |
+| cells | estimate 48,000 | 72,765 synthesized, 78,521 after routing, 9,854.7 um2 (sign-off) | the same | 73,414 synthesized (patched RTL), 75,502 placed, 9,940.5 um2 | not yet built |
+| outline | 1.6:1, 54%, die at most 24,301 um2 | die 193.968 x 125.280 um (24,300 um2) | the same | the same | not yet built |
+| SLVT share | at most 25% | 0.19% | 0.19% | 0.23% | not yet built |
+| static IR drop, full load | 2% per rail | VDD 1.79%, VSS 1.55% at 79.0 mW | VDD 1.79%, VSS 1.55% at 79.0 mW | VDD 1.79%, VSS 1.55% at 79.2 mW | not yet built |
+| idle power | at most 15% of full load | 3.2% (1.295 of 40.131 mW, TT) | 3.2% (1.295 of 40.130 mW, TT) | 3.3% (1.339 of 40.335 mW, TT) | not yet built |
+| mutants | 85% of all, 70% in control | 28 of 30 in m4 (29 of 30 in h1's release-bar run), 20 of 20 in control | 29 of 30 in m4 and in h1b's release-bar run, 20 of 20 in control | 28 of 30, 20 of 20 in control | not yet built |
+| DRC | no marker beyond a stock block's | none | none | none | not yet built |
+| other sign-off checks | slew and capacitance (Liberty), coverage (90% lines and branches), LVS, routing, equivalence, gate-level bench, crossings | pass | pass | pass; frozen placement fails (one start cell moved one site), listed in `signoff/pending` | not yet built |
+| scan shift, four-state simulation | own scripts | pass, 16 chains | pass, 16 chains | pass, 16 chains | not yet built |
 
 Slack and drop are sign-off's figures, port groups those of `scripts/port_group_slack.py` on sign-off's
 SS endpoints, and clock trees and idle power those of the own checks on each final netlist.
@@ -56,12 +59,14 @@ SS endpoints, and clock trees and idle power those of the own checks on each fin
   and are not rewritten. Release 1.1's agree with the block within 2.7 ps (A) and 2.8 ps (B) (m4).
 - Release 1.1's model check used a fixed 10 ps tolerance, 0.2 ps under revision B's bound of 10.2 ps.
   `make model_check` now derives each revision's tolerance from its own SPEF (9.8 ps A, 10.2 ps B on
-  m4's databases); no `make signoff` run has used it yet.
+  m4's databases; 9.8 ps A and 9.8 ps C in n1, which ran the view steps that `make signoff` calls, one
+  target at a time); no whole `make signoff` run has used it yet.
 - The models hold no early clock-to-output arc (`write_timing_model` writes one table an arc). The
   integration note gives a hold-side correction for each output group and corner, up to 14.0 ps for
-  `rpt_ready` at SS, and `make model_check` checks that it covers the block's early arrival (m4's A
-  views, with 0.3 to 0.5 ps to spare; a copy with one correction at 0 fails). No `make signoff` run has
-  used it yet.
+  `rpt_ready` at SS, and `make model_check` checks that it covers the block's early arrival (m4's and
+  n1's A views, with 0.3 to 0.5 ps to spare; a copy with one correction at 0 fails). Revision C's
+  register outputs at FF needed 2.6 ps, 0.1 ps more than the 2.5 ps stated, and the correction is now
+  3.0 ps (n1).
 - A repair after routing costs a second detailed route of about 22 minutes (r4, r5, h1, m4; design
   review P8). In h1 and m4 it was one threshold-voltage swap for a miss of 0.6 ps at SS.
 - The cell count is 64% above the estimate after routing and 52% synthesized. No synthesis setting that
@@ -72,22 +77,35 @@ SS endpoints, and clock trees and idle power those of the own checks on each fin
 - The four-state simulation keeps bits of the loop engine's fill count unknown through the core reset,
   because the synthesized clear reads its own output (`(QN | a) & !QN`). No output depends on them.
 - In release 1.1's `make signoff` revision B's scan shift, four-state and idle power reports replaced
-  A's in `build/checks`. Each revision now has its own folder (`build/checks/reva`, `build/checks/revb`),
-  which no `make signoff` run has used yet.
+  A's in `build/checks`. Each revision now has its own folder (`build/checks/reva`, `build/checks/revb`,
+  `revc`, `revd`), which n1 used for A and C through the targets that `make signoff` calls. The idle
+  power check of revisions C and D runs the patched copy's bench (`IDLE_POWER_BENCH`); with revision A's
+  bench it failed on C in n1, since that bench stops on C's ID value.
 - Sign-off adds each memory's Liberty power to its stated power, so the IR drop is a safe-side estimate
   (sustained window since r2, record g1, bumps modelled by a footprint).
 - The hand-off carries one SPEF for the three corners, since the kit holds one RC corner (design review P9).
 - Revisions C and D are not signed off. Run e1's patch failed equiv on two STATUS bits; the mended
-  patch (run e2: 26 registers, 721 gates, 759 cells added, 1.02%) matches nets only on equal leaves and
-  passes its self-check. D's patch and global route are built; its route is not run.
-- The ECO's incremental route has not run through. Run e1 stopped on DRT-1231 at an untouched scan
-  enable net; e2's rounds route such nets from their guides and got past two of them, but stalled at
-  about 1,970 violations in one 10 um tile where the read multiplexer's 148 new cells and nets meet; the
-  third attempt spreads the new cells (at most 12% of a tile's own) and stood at 135 violations, all in
-  that tile, after 15 iterations when this block ended. The route of every net (131 min in e1) is the
-  fallback, which puts `make signoff` with four revisions above its aim of 5 h 30 min.
-- The RTL, model and testbench patches of revisions C and D are in `eco/` and pass sign-off's design and
-  bench checks; coverage, mutants and every layout check of C and D wait for the ECO.
+  patch (runs e2 and n1: 26 registers, 721 gates, 759 cells added, 1.02%) matches nets only on equal
+  leaves and passes its self-check. In n1, C passed every sign-off check but frozen placement.
+- Revision C's frozen placement (n1, in `signoff/pending`): the repair on the routed extraction
+  (`flow/route_repair.tcl`, shared with revision A's route stage) sized up a start cell,
+  `u_interpolator1._13202_`, and legalization moved it by one site (44.334 to 44.280 um). The repair
+  should keep start cells where they are in revisions C and D (threshold-voltage swaps, or sizing only
+  where the cell fits in place); that change is not made, since only a route of about two hours would
+  show whether the -35.2 ps at SS before the repair still closes without it.
+- Revision D has not been built with the route of every net, so its sign-off, own checks and views have
+  no figure yet. `make signoff` reaches D's sign-off only after C's lanes, and D's repair after routing
+  can move a start cell as C's did; any such miss fails the target until it is listed.
+- The ECO routes every net again (`ECO_ROUTE=full`, the default since n1): 117 min for C in n1, down to 0
+  violations after 14 iterations, with a second route of 39 min after the repair. The route of the
+  touched nets alone (`ECO_ROUTE=incremental`) has not run through: e1 stopped on DRT-1231 at untouched
+  scan enable nets, and e2's third attempt, with the new cells spread, stood at 135 violations after 15
+  iterations, all in the tile of the new read multiplexer, which holds 17% more signal pins than any
+  other 10 um tile (n1). With two routes of every net, `make signoff` with four revisions takes about
+  9 hours (estimate from n1's and m4's step times), above its aim of 5 h 30 min.
+- The hand-off views of revision C were written and checked in n1 (the model check after the register
+  output correction at FF was raised to 3.0 ps); their rows are not in `handoff/MANIFEST.csv`, which
+  holds the release's views.
 - The saturation run judges a read that returns 4,095 at the clearing edge that earlier reads of the same
   clock phase showed (12 or 13 core_clk edges after the request), an offset that the interface
   specification bounds but does not fix.
