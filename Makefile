@@ -645,18 +645,29 @@ ECO_ROUTE_ROUNDS ?= 4
 ECO_LOGS = $(WORK_HOME)/logs/asap7/$(TOP)/$(ECO_VARIANT)
 # pins that the rounds of an earlier run on the same start named, taken from the first round
 ECO_ACCESS_SEED ?= $(wildcard $(CURDIR)/eco/access_pins_$(ECO_VARIANT).txt)
+# The repair on the routed extraction keeps every placed cell where it is (ROUTE_REPAIR_KEEP_PLACE,
+# flow/route_repair.tcl), since the sign-off of C and D holds the start's placement (frozen placement);
+# revision B, whose sign-off holds the start's logic and not its placement, routes without it.
 eco_layout_route:
 ifeq ($(ECO_ROUTE),full)
 	$(STEP) $(ECO_VARIANT)_route $(ECO_VARIANT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_route.tcl RUN_LOG_NAME_STEM=5_2_route \
-		ECO_INPUT_ODB=$(ECO_RESULTS)/5_1_grt.odb
+		ECO_INPUT_ODB=$(ECO_RESULTS)/5_1_grt.odb ROUTE_REPAIR_KEEP_PLACE=1
 else
 	ECO_ACCESS_SEED=$(ECO_ACCESS_SEED) scripts/eco_route_rounds.sh $(STEP_LOG) $(ECO_VARIANT)_route $(ECO_RESULTS) $(ECO_LOGS) $(ECO_ROUTE_ROUNDS) \
-		$(ECO_VARIANT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_INPUT_ODB=$(ECO_RESULTS)/5_1_grt.odb
+		$(ECO_VARIANT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_INPUT_ODB=$(ECO_RESULTS)/5_1_grt.odb \
+		ROUTE_REPAIR_KEEP_PLACE=1
 endif
 
 eco_layout_final:
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(STEP) $(ECO_VARIANT)_final $(ECO_VARIANT_FLOW) -j1 do-6_report do-gds
+
+# the repair on the routed extraction alone, on a database saved after a first detailed route
+# (ROUTE_REPAIR_PROBE_ODB, for instance revision C's route_repair_in.odb), second route left out
+ROUTE_REPAIR_PROBE_ODB ?= $(REVC_RESULTS)/route_repair_in.odb
+route_repair_probe:
+	$(ORFS) FLOW_VARIANT=route_repair_probe run RUN_SCRIPT=$(CURDIR)/flow/route_repair_probe.tcl \
+		RUN_LOG_NAME_STEM=route_repair_probe ECO_INPUT_ODB=$(ROUTE_REPAIR_PROBE_ODB) ROUTE_REPAIR_KEEP_PLACE=1
 
 # worst setup paths of a stage's database (ECO_PROBE_ODB), for reading
 eco_probe:

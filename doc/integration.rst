@@ -175,7 +175,10 @@ threshold voltage of the new cells and size them, nothing else. The route then t
 wire and routes every net again from its guide, the guides of the touched nets coming from the ECO's
 incremental global route; the cells and the clock tree stay where they are, but every signal wire and
 clock wire may change. The repair on the routed extraction that follows, with the clock network held, may
-change other cells. The route of the touched nets alone (``ECO_ROUTE=incremental``) has not run to zero
+swap other cells' threshold voltage, size a cell where its wider outline fits at its own origin, and add
+cells; every cell placed before it keeps its place (``ROUTE_REPAIR_KEEP_PLACE`` in
+``flow/route_repair.tcl``), and a sized cell without room gets its former outline back before the setup
+repair runs again. The route of the touched nets alone (``ECO_ROUTE=incremental``) has not run to zero
 violations. Run e2's record (``runs/e2_revisions_cd.rst``) gives the attempts of the incremental route,
 and run n1's (``runs/n1_revision_c.rst``) revision C's route of every net.
 

@@ -9,6 +9,12 @@
 # global route; the second detailed route. Its time, the process's peak memory, the nets it was
 # given and its markers are written to the log between "route repair:" lines.
 #
+# ROUTE_REPAIR_KEEP_PLACE = 1 (the ECO revisions C and D, whose sign-off keeps revision A's or B's
+# placement): every cell that was placed before the repair keeps its place. A cell that the repair
+# sized to a wider outline keeps it only where that outline fits at the same origin; otherwise it gets
+# its former outline back (its former size, in the threshold voltage that the repair chose), is held,
+# and the setup repair runs again, up to ROUTE_REPAIR_KEEP_ROUNDS times.
+#
 # Margins against sign-off's extraction, which gives the cuts their own resistance: own names,
 # since the route stage erases the flow's margin variables.
 set block [ord::get_db_block]
@@ -71,16 +77,145 @@ foreach net [$block getNets] {
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells SDFH*]
 
+# A cell swapped for another threshold voltage of the same cell keeps its place, outline and pins
+# (the kit's L, R and SL cells differ only below the first metal), so its nets keep their wires.
+proc route_repair_footprint { master } {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} footprint
+  return $footprint
+}
+
+# Cells placed before the repair whose outline changed and does not fit at their origin: the outline
+# overlaps another cell placed before the repair (all of them stay where they are), leaves every row,
+# or overlaps a hard placement blockage. Cells that the repair added are left out, since legalisation
+# moves them.
+proc route_repair_no_room { block before } {
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] } {
+      continue
+    }
+    lassign [dict get $before $name] old_master old_location
+    if { $old_location eq [$inst getLocation] &&
+         [route_repair_footprint $old_master] ne [route_repair_footprint [[$inst getMaster] getName]] } {
+      lappend resized $inst
+    }
+  }
+  if { ![llength $resized] } {
+    return {}
+  }
+  # outlines of the other cells placed before the repair, by row (their lower edge)
+  set rows {}
+  set tall {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $before [$inst getName]] || [$inst getPlacementStatus] eq "NONE" } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [[$inst getMaster] isBlock] } {
+      lappend tall [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      dict lappend rows [$box yMin] [list [$inst getName] [$box xMin] [$box xMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if { ![$blockage isSoft] } {
+      set box [$blockage getBBox]
+      lappend tall [list blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set no_room {}
+  foreach inst $resized {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    set fits 0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if { [$row_box yMin] == $y0 && [$row_box xMin] <= $x0 && $x1 <= [$row_box xMax] } {
+        set fits 1
+        break
+      }
+    }
+    if { $fits && [dict exists $rows $y0] } {
+      foreach other [dict get $rows $y0] {
+        lassign $other other_name ox0 ox1
+        if { $other_name ne $name && $ox0 < $x1 && $x0 < $ox1 } {
+          set fits 0
+          break
+        }
+      }
+    }
+    foreach other $tall {
+      lassign $other other_name ox0 oy0 ox1 oy1
+      if { $fits && $ox0 < $x1 && $x0 < $ox1 && $oy0 < $y1 && $y0 < $oy1 } {
+        set fits 0
+      }
+    }
+    if { !$fits } {
+      lappend no_room $inst
+    }
+  }
+  return $no_room
+}
+
+# the former size, in the threshold voltage that the repair chose where the kit has that cell
+proc route_repair_give_back { inst before } {
+  set db [ord::get_db]
+  lassign [dict get $before [$inst getName]] old_master
+  set new_master [[$inst getMaster] getName]
+  set target $old_master
+  if { [regexp {_ASAP7_75t_(L|R|SL)$} $new_master -> vt] } {
+    set candidate "[route_repair_footprint $old_master]_ASAP7_75t_$vt"
+    if { [$db findMaster $candidate] ne "NULL" } {
+      set target $candidate
+    }
+  }
+  $inst swapMaster [$db findMaster $target]
+  return "[$inst getName] $new_master -> $target"
+}
+
+set keep_place [expr { [info exists ::env(ROUTE_REPAIR_KEEP_PLACE)] && $::env(ROUTE_REPAIR_KEEP_PLACE) }]
+set keep_rounds [expr { [info exists ::env(ROUTE_REPAIR_KEEP_ROUNDS)] ? $::env(ROUTE_REPAIR_KEEP_ROUNDS) : 4 }]
+
 set started [clock seconds]
 global_route -start_incremental
 log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
 
-# only new and resized cells move in legalisation
+if { $keep_place } {
+  set held {}
+  for { set round 1 } { 1 } { incr round } {
+    set no_room [route_repair_no_room $block $before]
+    if { ![llength $no_room] } {
+      puts "route repair: keep place, round $round: every resized cell fits at its origin"
+      break
+    }
+    foreach inst $no_room {
+      puts "route repair: keep place, round $round: no room at the origin, given back: [route_repair_give_back $inst $before]"
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+    if { $round > $keep_rounds } {
+      puts "route repair: keep place: no further setup repair after $keep_rounds rounds"
+      break
+    }
+    log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  puts "route repair: keep place: [llength $held] resized cells given back their outline"
+}
+
+# only new and resized cells move in legalisation; with ROUTE_REPAIR_KEEP_PLACE only new cells
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-       [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+       ($keep_place || [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]) } {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -92,12 +227,6 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# A cell swapped for another threshold voltage of the same cell keeps its place, outline and pins
-# (the kit's L, R and SL cells differ only below the first metal), so its nets keep their wires.
-proc route_repair_footprint { master } {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master {} footprint
-  return $footprint
-}
 set touched {}
 set added 0
 set changed 0
