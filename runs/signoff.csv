@@ -53,8 +53,8 @@ molalla_pru_revc,bench_latency_cycles,11.5
 molalla_pru_revc,bench_report_latency_cycles,11
 molalla_pru_revc,bench_samples_per_cycle,2
 molalla_pru_revc,bench_taps_latency_cycles,9
-molalla_pru_revc,cell_area_um2,9940.54
-molalla_pru_revc,changed_cells_pct,1.05829
+molalla_pru_revc,cell_area_um2,9940.51
+molalla_pru_revc,changed_cells_pct,1.05562
 molalla_pru_revc,core_area_um2,23410.1
 molalla_pru_revc,die_area_um2,24300.3
 molalla_pru_revc,excepted_endpoints,644
@@ -62,8 +62,8 @@ molalla_pru_revc,exceptions,28
 molalla_pru_revc,hold_slack_ns,0.011078
 molalla_pru_revc,max_delays_ns,1.5
 molalla_pru_revc,period_ns,1
-molalla_pru_revc,power_mw,79.2241
-molalla_pru_revc,setup_slack_ns,0.006432
+molalla_pru_revc,power_mw,79.2239
+molalla_pru_revc,setup_slack_ns,0.006478
 molalla_pru_revc,synth_cells,73414
 molalla_pru_revc,timed_endpoints,26288
-molalla_pru_revc,wire_length_um,527151
+molalla_pru_revc,wire_length_um,527152
