@@ -20,32 +20,30 @@ bars on revisions A and B, and the own checks and view checks passed on both. Th
 of runs h1 and h1b, recorded in `runs/signoff.csv` at commit f7d4ac9, which m4 repeated byte for byte.
 The RTL is frozen at commit 6e5ceeb and the testbench is locked.
 Release 1.2 adds revisions C and D, an ECO that adds two saturation counters to revisions A and B; their
-RTL, model and testbench changes are patches in `eco/`, and neither is signed off yet. Run e1 built C
-with a faulty patch and run e2 with the mended patch finder and the incremental route, which did not
-converge. Run n1 (`runs/n1_revision_c.rst`, commit 3d692a2 with this record's changes) rebuilt A from
-an empty work folder (SIGNOFF PASS, m4's figures) and built C with the route of every net: sign-off
-passes every check of C but one, frozen placement, where the route repair moved one start cell by one
-site; that miss stands in `signoff/pending`, so C's sign-off reads SIGNOFF OPEN. Revision D has not been
-built with the route of every net. Release history is in `doc/release_notes.rst`.
+RTL, model and testbench changes are patches in `eco/`. Run n2 (`runs/n2_revisions_bcd.rst`, commits
+af2023b and 85101c8) rebuilt revision B byte for byte (SIGNOFF PASS) and built C with the route of every
+net and a route repair that keeps every placed cell in place: revision C gives SIGNOFF PASS, 30 checks,
+and its own and view checks pass. Revision D's figures are in the table where n2 reached them.
+Release history is in `doc/release_notes.rst`.
 
-| target | limit | A (h1, m4) | B (h1b, m4) | C (n1) | D |
+| target | limit | A (h1, m4) | B (h1b, m4) | C (n2) | D |
 |---|---|---|---|---|---|
-| core_clk setup, func | 1.0 ns, 30 ps uncertainty, 5% derates | SS +14.8 ps, TT +292 ps, FF +362 ps | SS +10.4 ps, TT +195 ps, FF +262 ps | SS +6.4 ps, TT +289 ps, FF +364 ps | not yet built |
+| core_clk setup, func | 1.0 ns, 30 ps uncertainty, 5% derates | SS +14.8 ps, TT +292 ps, FF +362 ps | SS +10.4 ps, TT +195 ps, FF +262 ps | SS +6.5 ps, TT +289 ps, FF +364 ps | not yet built |
 | hold, func and shift | 8 ps uncertainty | SS +29.2 ps, TT +16.6 ps, FF +11.4 ps | SS +29.3 ps, TT +16.6 ps, FF +11.4 ps | SS +28.3 ps, TT +16.8 ps, FF +11.1 ps | not yet built |
 | port budgets, setup at SS | sample input 400 ps (A) or 500 ps (B), DAC output 400 ps (A) or 480 ps (B), report bus 560 ps on the west (A) or north (B) edge | sample +168.8 ps, DAC +373.4 ps, report +179.2 ps | sample +68.6 ps, DAC +294.4 ps, report +180.2 ps | A's budgets, pass in sign-off's slack check (`port_group_slack.py` not run) | not yet built |
 | sample port registers | within 50 ps of the mean arrival (35 ps in the design review) | 17.9 ps at SS | 18.9 ps at SS | 20.1 ps at SS | not yet built |
-| clock trees | core_clk insertion 400 ps and skew 120 ps at SS, clock-pin slew 60 ps at TT | 316.5 ps, 77.9 ps, 49.7 ps | 314.5 ps, 76.2 ps, 51.7 ps | 317.8 ps, 79.2 ps, 51.0 ps | not yet built |
+| clock trees | core_clk insertion 400 ps and skew 120 ps at SS, clock-pin slew 60 ps at TT | 316.5 ps, 77.9 ps, 49.7 ps | 314.5 ps, 76.2 ps, 51.7 ps | 317.9 ps, 79.2 ps, 51.0 ps | not yet built |
 | hold cells | at most 2,179 (half of release 1.0's) | 992 after the tree + 60 at global route = 1,052 | the same, none added | A's, none added | not yet built |
-| changed cells | at most 2% (B) | \- | 0% (none) | 1.06% (759 added, 31 resized, 1 moved) | not yet built |
+| changed cells | at most 2% (B) | \- | 0% (none) | 1.06% (759 added, 30 resized, 0 moved) | not yet built |
 | throughput and latency | 2.0 samples per cycle, sample latency at most 13 cycles and equal, report to taps in use at most 14 cycles | 2.0, 11.5 cycles and equal, 9 (taps) and 11 (matrix) | the same | 2.0, 11.5 cycles and equal, 9 (taps) and 11 (matrix) | not yet built |
 | cells | estimate 48,000 | 72,765 synthesized, 78,521 after routing, 9,854.7 um2 (sign-off) | the same | 73,414 synthesized (patched RTL), 75,502 placed, 9,940.5 um2 | not yet built |
 | outline | 1.6:1, 54%, die at most 24,301 um2 | die 193.968 x 125.280 um (24,300 um2) | the same | the same | not yet built |
 | SLVT share | at most 25% | 0.19% | 0.19% | 0.23% | not yet built |
 | static IR drop, full load | 2% per rail | VDD 1.79%, VSS 1.55% at 79.0 mW | VDD 1.79%, VSS 1.55% at 79.0 mW | VDD 1.79%, VSS 1.55% at 79.2 mW | not yet built |
-| idle power | at most 15% of full load | 3.2% (1.295 of 40.131 mW, TT) | 3.2% (1.295 of 40.130 mW, TT) | 3.3% (1.339 of 40.335 mW, TT) | not yet built |
+| idle power | at most 15% of full load | 3.2% (1.295 of 40.131 mW, TT) | 3.2% (1.295 of 40.130 mW, TT) | 3.3% (1.338 of 40.335 mW, TT) | not yet built |
 | mutants | 85% of all, 70% in control | 28 of 30 in m4 (29 of 30 in h1's release-bar run), 20 of 20 in control | 29 of 30 in m4 and in h1b's release-bar run, 20 of 20 in control | 28 of 30, 20 of 20 in control | not yet built |
 | DRC | no marker beyond a stock block's | none | none | none | not yet built |
-| other sign-off checks | slew and capacitance (Liberty), coverage (90% lines and branches), LVS, routing, equivalence, gate-level bench, crossings | pass | pass | pass; frozen placement fails (one start cell moved one site), listed in `signoff/pending` | not yet built |
+| other sign-off checks | slew and capacitance (Liberty), coverage (90% lines and branches), LVS, routing, equivalence, gate-level bench, crossings | pass | pass | pass, frozen ports, pins, clock tree and placement included | not yet built |
 | scan shift, four-state simulation | own scripts | pass, 16 chains | pass, 16 chains | pass, 16 chains | not yet built |
 
 Slack and drop are sign-off's figures, port groups those of `scripts/port_group_slack.py` on sign-off's
@@ -84,28 +82,30 @@ SS endpoints, and clock trees and idle power those of the own checks on each fin
 - Sign-off adds each memory's Liberty power to its stated power, so the IR drop is a safe-side estimate
   (sustained window since r2, record g1, bumps modelled by a footprint).
 - The hand-off carries one SPEF for the three corners, since the kit holds one RC corner (design review P9).
-- Revisions C and D are not signed off. Run e1's patch failed equiv on two STATUS bits; the mended
-  patch (runs e2 and n1: 26 registers, 721 gates, 759 cells added, 1.02%) matches nets only on equal
-  leaves and passes its self-check. In n1, C passed every sign-off check but frozen placement.
-- Revision C's frozen placement (n1, in `signoff/pending`): the repair on the routed extraction
-  (`flow/route_repair.tcl`, shared with revision A's route stage) sized up a start cell,
-  `u_interpolator1._13202_`, and legalization moved it by one site (44.334 to 44.280 um). The repair
-  should keep start cells where they are in revisions C and D (threshold-voltage swaps, or sizing only
-  where the cell fits in place); that change is not made, since only a route of about two hours would
-  show whether the -35.2 ps at SS before the repair still closes without it.
-- Revision D has not been built with the route of every net, so its sign-off, own checks and views have
-  no figure yet. `make signoff` reaches D's sign-off only after C's lanes, and D's repair after routing
-  can move a start cell as C's did; any such miss fails the target until it is listed.
-- The ECO routes every net again (`ECO_ROUTE=full`, the default since n1): 117 min for C in n1, down to 0
-  violations after 14 iterations, with a second route of 39 min after the repair. The route of the
+- Run e1's patch failed equiv on two STATUS bits; the mended patch (runs e2, n1 and n2: 26 registers,
+  721 gates, 759 cells added, 1.02%) matches nets only on equal leaves and passes its self-check.
+- The repair on the routed extraction of C and D keeps every placed cell where it is
+  (`ROUTE_REPAIR_KEEP_PLACE` in `flow/route_repair.tcl`): a cell sized to a wider outline keeps it only
+  where it fits at its origin, else it gets its former size back and the setup repair runs again. In n2
+  it gave C's `u_interpolator1._13202_` its former outline back (OR2x4 to OR2x2, both SLVT), and C closed
+  at +6.5 ps of setup at SS. Revision A's and B's route stages run without it (B's sign-off holds logic,
+  not placement). After its incremental global route, 237 nets of C had no wire and went to the second
+  detailed route with the 5 touched nets; that global route's rip-up is not narrowed.
+- Revision D has no sign-off figure at this commit. In n2 its patch (759 cells added, 1.02%) and global
+  route (-52.2 ps of setup at SS after the new cells' repair, on placement parasitics) ran, and its
+  route stage was still running.
+- The ECO routes every net again (`ECO_ROUTE=full`, the default since n1): the route step took 128 min
+  for C in n2 (first detailed route 79 min, 0 violations after 14 iterations; second route 45 min after
+  the repair) and 58 min for B. The route of the
   touched nets alone (`ECO_ROUTE=incremental`) has not run through: e1 stopped on DRT-1231 at untouched
   scan enable nets, and e2's third attempt, with the new cells spread, stood at 135 violations after 15
   iterations, all in the tile of the new read multiplexer, which holds 17% more signal pins than any
-  other 10 um tile (n1). With two routes of every net, `make signoff` with four revisions takes about
-  9 hours (estimate from n1's and m4's step times), above its aim of 5 h 30 min.
-- The hand-off views of revision C were written and checked in n1 (the model check after the register
-  output correction at FF was raised to 3.0 ps); their rows are not in `handoff/MANIFEST.csv`, which
-  holds the release's views.
+  other 10 um tile (n1). With three routes of every net, `make signoff` with four revisions takes about
+  9 hours (estimate from n1's, n2's and m4's step times), above its aim of 5 h 30 min; no whole
+  `make signoff` has run since revisions C and D were added.
+- The hand-off views of revision C were written and checked in n1 and n2 (in n2 the register output
+  hold-side correction at FF, 3.0 ps, left 0.4 ps to spare); their rows are not in
+  `handoff/MANIFEST.csv`, which holds the release's views.
 - The saturation run judges a read that returns 4,095 at the clearing edge that earlier reads of the same
   clock phase showed (12 or 13 core_clk edges after the request), an offset that the interface
   specification bounds but does not fix.
