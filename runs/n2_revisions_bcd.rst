@@ -71,4 +71,28 @@ Revision D
 
 Patch 290 s and global route 179 s on revision B's final database: 759 cells added (1.02%), 0 resized
 or moved; -52.2 ps of setup at SS on placement parasitics after the repair of the new cells (start
-+14.7 ps on the same parasitics). Its route stage was running when this record was committed.
++14.7 ps on the same parasitics).
+
+Revision D's route stage (``flow/eco_revb_route.tcl``) took 9,571 s, 29.4 GB peak. The first detailed
+route took about 5,990 s with 23,251 violations at first and 0 after 22 iterations. The repair on the
+routed extraction read -41.0 ps at SS, resized 47 cells (3 sized up, 44 threshold-voltage swaps), and
+the keep-place mode gave ``u_interpolator1/_13202_`` its former outline back (OR2x4 to OR2x2, both
+SLVT); the other two sized-up cells fitted at their origins, and the second setup repair found no miss.
+10 nets with a resized pin lost their wires and 247 nets had no wire after the incremental global route;
+the second detailed route took 3,276 s (1,205 violations, 0 after nine iterations). The route stage ended
+with +8.2 ps of setup at SS and +10.2 ps of hold at FF on its own extraction. Final report and GDS 281 s.
+
+``make signoff_step_d SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS, 29 checks (record not applicable, as
+it wrote revision D's figures to ``runs/signoff.csv``):
+
+- setup +8.2 ps at SS (``u_register_port.command_address[9]`` to ``u_loop_engine/delay_value[9]``),
+  +196.6 ps at TT, +262.9 ps at FF; hold +29.3 ps at SS, +16.7 ps at TT, +10.2 ps at FF;
+- drop VDD 1.79%, VSS 1.55% at 79.2 mW; lines 100%, branches 99.2%; mutants 28 of 30, control 20 of 20;
+- frozen: ports, pins, pin order, outline, clock tree and placement with 0 changes against revision B;
+  changed cells 1.07% (759 added, 38 resized, 0 moved, 0 removed).
+
+Own checks (``own_checks_step_d``) passed and failed on their bad inputs: 16 scan chains, SLVT 0.24% of
+75,150 cells, core_clk insertion 327.4 ps and skew 90.0 ps at SS (B: 314.5 and 76.2 ps; the tree's
+cells are B's, its wires laid again by the route of every net), sample input registers within 19.0 ps
+of the mean arrival at SS, core_clk register slew 50.6 ps at TT, idle power 3.3% (1.339 of 40.336 mW at
+TT).

@@ -67,3 +67,26 @@ molalla_pru_revc,setup_slack_ns,0.006478
 molalla_pru_revc,synth_cells,73414
 molalla_pru_revc,timed_endpoints,26288
 molalla_pru_revc,wire_length_um,527152
+molalla_pru_revd,bench_busy_end_ns,14587.5
+molalla_pru_revd,bench_busy_start_ns,12438.5
+molalla_pru_revd,bench_cycles,17128
+molalla_pru_revd,bench_idle_end_ns,16948.5
+molalla_pru_revd,bench_idle_start_ns,14948.5
+molalla_pru_revd,bench_latency_cycles,11.5
+molalla_pru_revd,bench_report_latency_cycles,11
+molalla_pru_revd,bench_samples_per_cycle,2
+molalla_pru_revd,bench_taps_latency_cycles,9
+molalla_pru_revd,cell_area_um2,9940.53
+molalla_pru_revd,changed_cells_pct,1.06632
+molalla_pru_revd,core_area_um2,23410.1
+molalla_pru_revd,die_area_um2,24300.3
+molalla_pru_revd,excepted_endpoints,644
+molalla_pru_revd,exceptions,28
+molalla_pru_revd,hold_slack_ns,0.010226
+molalla_pru_revd,max_delays_ns,1.5
+molalla_pru_revd,period_ns,1
+molalla_pru_revd,power_mw,79.2242
+molalla_pru_revd,setup_slack_ns,0.008186
+molalla_pru_revd,synth_cells,73414
+molalla_pru_revd,timed_endpoints,26288
+molalla_pru_revd,wire_length_um,527603

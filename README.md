@@ -22,29 +22,30 @@ The RTL is frozen at commit 6e5ceeb and the testbench is locked.
 Release 1.2 adds revisions C and D, an ECO that adds two saturation counters to revisions A and B; their
 RTL, model and testbench changes are patches in `eco/`. Run n2 (`runs/n2_revisions_bcd.rst`, commits
 af2023b and 85101c8) rebuilt revision B byte for byte (SIGNOFF PASS) and built C with the route of every
-net and a route repair that keeps every placed cell in place: revision C gives SIGNOFF PASS, 30 checks,
-and its own and view checks pass. Revision D's figures are in the table where n2 reached them.
+net and a route repair that keeps every placed cell in place, and D in the same way on B: revisions C and
+D give SIGNOFF PASS (30 and 29 checks), and their own checks pass. The four revisions have not been
+through one whole `make signoff` run.
 Release history is in `doc/release_notes.rst`.
 
-| target | limit | A (h1, m4) | B (h1b, m4) | C (n2) | D |
+| target | limit | A (h1, m4) | B (h1b, m4) | C (n2) | D (n2) |
 |---|---|---|---|---|---|
-| core_clk setup, func | 1.0 ns, 30 ps uncertainty, 5% derates | SS +14.8 ps, TT +292 ps, FF +362 ps | SS +10.4 ps, TT +195 ps, FF +262 ps | SS +6.5 ps, TT +289 ps, FF +364 ps | not yet built |
-| hold, func and shift | 8 ps uncertainty | SS +29.2 ps, TT +16.6 ps, FF +11.4 ps | SS +29.3 ps, TT +16.6 ps, FF +11.4 ps | SS +28.3 ps, TT +16.8 ps, FF +11.1 ps | not yet built |
-| port budgets, setup at SS | sample input 400 ps (A) or 500 ps (B), DAC output 400 ps (A) or 480 ps (B), report bus 560 ps on the west (A) or north (B) edge | sample +168.8 ps, DAC +373.4 ps, report +179.2 ps | sample +68.6 ps, DAC +294.4 ps, report +180.2 ps | A's budgets, pass in sign-off's slack check (`port_group_slack.py` not run) | not yet built |
-| sample port registers | within 50 ps of the mean arrival (35 ps in the design review) | 17.9 ps at SS | 18.9 ps at SS | 20.1 ps at SS | not yet built |
-| clock trees | core_clk insertion 400 ps and skew 120 ps at SS, clock-pin slew 60 ps at TT | 316.5 ps, 77.9 ps, 49.7 ps | 314.5 ps, 76.2 ps, 51.7 ps | 317.9 ps, 79.2 ps, 51.0 ps | not yet built |
-| hold cells | at most 2,179 (half of release 1.0's) | 992 after the tree + 60 at global route = 1,052 | the same, none added | A's, none added | not yet built |
-| changed cells | at most 2% (B) | \- | 0% (none) | 1.06% (759 added, 30 resized, 0 moved) | not yet built |
-| throughput and latency | 2.0 samples per cycle, sample latency at most 13 cycles and equal, report to taps in use at most 14 cycles | 2.0, 11.5 cycles and equal, 9 (taps) and 11 (matrix) | the same | 2.0, 11.5 cycles and equal, 9 (taps) and 11 (matrix) | not yet built |
-| cells | estimate 48,000 | 72,765 synthesized, 78,521 after routing, 9,854.7 um2 (sign-off) | the same | 73,414 synthesized (patched RTL), 75,502 placed, 9,940.5 um2 | not yet built |
-| outline | 1.6:1, 54%, die at most 24,301 um2 | die 193.968 x 125.280 um (24,300 um2) | the same | the same | not yet built |
-| SLVT share | at most 25% | 0.19% | 0.19% | 0.23% | not yet built |
-| static IR drop, full load | 2% per rail | VDD 1.79%, VSS 1.55% at 79.0 mW | VDD 1.79%, VSS 1.55% at 79.0 mW | VDD 1.79%, VSS 1.55% at 79.2 mW | not yet built |
-| idle power | at most 15% of full load | 3.2% (1.295 of 40.131 mW, TT) | 3.2% (1.295 of 40.130 mW, TT) | 3.3% (1.338 of 40.335 mW, TT) | not yet built |
-| mutants | 85% of all, 70% in control | 28 of 30 in m4 (29 of 30 in h1's release-bar run), 20 of 20 in control | 29 of 30 in m4 and in h1b's release-bar run, 20 of 20 in control | 28 of 30, 20 of 20 in control | not yet built |
-| DRC | no marker beyond a stock block's | none | none | none | not yet built |
-| other sign-off checks | slew and capacitance (Liberty), coverage (90% lines and branches), LVS, routing, equivalence, gate-level bench, crossings | pass | pass | pass, frozen ports, pins, clock tree and placement included | not yet built |
-| scan shift, four-state simulation | own scripts | pass, 16 chains | pass, 16 chains | pass, 16 chains | not yet built |
+| core_clk setup, func | 1.0 ns, 30 ps uncertainty, 5% derates | SS +14.8 ps, TT +292 ps, FF +362 ps | SS +10.4 ps, TT +195 ps, FF +262 ps | SS +6.5 ps, TT +289 ps, FF +364 ps | SS +8.2 ps, TT +197 ps, FF +263 ps |
+| hold, func and shift | 8 ps uncertainty | SS +29.2 ps, TT +16.6 ps, FF +11.4 ps | SS +29.3 ps, TT +16.6 ps, FF +11.4 ps | SS +28.3 ps, TT +16.8 ps, FF +11.1 ps | SS +29.3 ps, TT +16.7 ps, FF +10.2 ps |
+| port budgets, setup at SS | sample input 400 ps (A) or 500 ps (B), DAC output 400 ps (A) or 480 ps (B), report bus 560 ps on the west (A) or north (B) edge | sample +168.8 ps, DAC +373.4 ps, report +179.2 ps | sample +68.6 ps, DAC +294.4 ps, report +180.2 ps | A's budgets, pass in sign-off's slack check (`port_group_slack.py` not run) | B's budgets, pass in sign-off's slack check (`port_group_slack.py` not run) |
+| sample port registers | within 50 ps of the mean arrival (35 ps in the design review) | 17.9 ps at SS | 18.9 ps at SS | 20.1 ps at SS | 19.0 ps at SS |
+| clock trees | core_clk insertion 400 ps and skew 120 ps at SS, clock-pin slew 60 ps at TT | 316.5 ps, 77.9 ps, 49.7 ps | 314.5 ps, 76.2 ps, 51.7 ps | 317.9 ps, 79.2 ps, 51.0 ps | 327.4 ps, 90.0 ps, 50.6 ps |
+| hold cells | at most 2,179 (half of release 1.0's) | 992 after the tree + 60 at global route = 1,052 | the same, none added | A's, none added | B's, none added |
+| changed cells | at most 2% (B) | \- | 0% (none) | 1.06% (759 added, 30 resized, 0 moved) | 1.07% (759 added, 38 resized, 0 moved) |
+| throughput and latency | 2.0 samples per cycle, sample latency at most 13 cycles and equal, report to taps in use at most 14 cycles | 2.0, 11.5 cycles and equal, 9 (taps) and 11 (matrix) | the same | 2.0, 11.5 cycles and equal, 9 (taps) and 11 (matrix) | 2.0, 11.5 cycles and equal, 9 (taps) and 11 (matrix) |
+| cells | estimate 48,000 | 72,765 synthesized, 78,521 after routing, 9,854.7 um2 (sign-off) | the same | 73,414 synthesized (patched RTL), 75,502 placed, 9,940.5 um2 | 73,414 synthesized (patched RTL), 75,502 placed, 9,940.5 um2 |
+| outline | 1.6:1, 54%, die at most 24,301 um2 | die 193.968 x 125.280 um (24,300 um2) | the same | the same | the same |
+| SLVT share | at most 25% | 0.19% | 0.19% | 0.23% | 0.24% |
+| static IR drop, full load | 2% per rail | VDD 1.79%, VSS 1.55% at 79.0 mW | VDD 1.79%, VSS 1.55% at 79.0 mW | VDD 1.79%, VSS 1.55% at 79.2 mW | VDD 1.79%, VSS 1.55% at 79.2 mW |
+| idle power | at most 15% of full load | 3.2% (1.295 of 40.131 mW, TT) | 3.2% (1.295 of 40.130 mW, TT) | 3.3% (1.338 of 40.335 mW, TT) | 3.3% (1.339 of 40.336 mW, TT) |
+| mutants | 85% of all, 70% in control | 28 of 30 in m4 (29 of 30 in h1's release-bar run), 20 of 20 in control | 29 of 30 in m4 and in h1b's release-bar run, 20 of 20 in control | 28 of 30, 20 of 20 in control | 28 of 30, 20 of 20 in control |
+| DRC | no marker beyond a stock block's | none | none | none | none |
+| other sign-off checks | slew and capacitance (Liberty), coverage (90% lines and branches), LVS, routing, equivalence, gate-level bench, crossings | pass | pass | pass, frozen ports, pins, clock tree and placement included | pass, frozen ports, pins, clock tree and placement included |
+| scan shift, four-state simulation | own scripts | pass, 16 chains | pass, 16 chains | pass, 16 chains | pass, 16 chains |
 
 Slack and drop are sign-off's figures, port groups those of `scripts/port_group_slack.py` on sign-off's
 SS endpoints, and clock trees and idle power those of the own checks on each final netlist.
@@ -91,12 +92,12 @@ SS endpoints, and clock trees and idle power those of the own checks on each fin
   at +6.5 ps of setup at SS. Revision A's and B's route stages run without it (B's sign-off holds logic,
   not placement). After its incremental global route, 237 nets of C had no wire and went to the second
   detailed route with the 5 touched nets; that global route's rip-up is not narrowed.
-- Revision D has no sign-off figure at this commit. In n2 its patch (759 cells added, 1.02%) and global
-  route (-52.2 ps of setup at SS after the new cells' repair, on placement parasitics) ran, and its
-  route stage was still running.
+- Revision D (n2) closed at +8.2 ps of setup at SS and +10.2 ps of hold at FF. Its core_clk tree reads
+  327.4 ps of insertion and 90.0 ps of skew at SS against B's 314.5 and 76.2 ps: the tree's cells are
+  B's, but the route of every net lays the clock wires again.
 - The ECO routes every net again (`ECO_ROUTE=full`, the default since n1): the route step took 128 min
   for C in n2 (first detailed route 79 min, 0 violations after 14 iterations; second route 45 min after
-  the repair) and 58 min for B. The route of the
+  the repair), 160 min for D (100 min and 22 iterations; 55 min) and 58 min for B. The route of the
   touched nets alone (`ECO_ROUTE=incremental`) has not run through: e1 stopped on DRT-1231 at untouched
   scan enable nets, and e2's third attempt, with the new cells spread, stood at 135 violations after 15
   iterations, all in the tile of the new read multiplexer, which holds 17% more signal pins than any
@@ -126,7 +127,7 @@ and D, the patched model's tests and `signoff run signoff/molalla_pru_revc.toml 
 The other runs the flow through global placement with its checks (unconstrained endpoints, constraints
 that match nothing, legal macros, connected supplies) and the floorplan and scan check on the placed
 database and on a copy with a moved macro, which must fail. `signoff run --early` on the placed database
-comes last. On commit 98a02c9 it took 18 min 43 s with an empty HOME, beside a detailed route.
+comes last. On commit 85101c8 it took 15 min 40 s with an empty HOME, beside a detailed route.
 
 ## Build
 
