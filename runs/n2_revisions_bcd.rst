@@ -96,3 +96,10 @@ Own checks (``own_checks_step_d``) passed and failed on their bad inputs: 16 sca
 cells are B's, its wires laid again by the route of every net), sample input registers within 19.0 ps
 of the mean arrival at SS, core_clk register slew 50.6 ps at TT, idle power 3.3% (1.339 of 40.336 mW at
 TT).
+
+``make signoff_step_d`` again, without ``--record``: SIGNOFF PASS, 30 checks, record 25 of 25. The view
+steps of D passed; the register output hold-side correction at FF (3.0 ps) left 0.9 ps to spare. The
+views' rows were not added to ``handoff/MANIFEST.csv``.
+
+Nothing of n2 ran ``make signoff`` as one command: its steps were called one at a time, in the order and
+pairing that ``make signoff`` uses from its second pair of lanes on, on revision A's databases of n1.

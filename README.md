@@ -20,11 +20,12 @@ bars on revisions A and B, and the own checks and view checks passed on both. Th
 of runs h1 and h1b, recorded in `runs/signoff.csv` at commit f7d4ac9, which m4 repeated byte for byte.
 The RTL is frozen at commit 6e5ceeb and the testbench is locked.
 Release 1.2 adds revisions C and D, an ECO that adds two saturation counters to revisions A and B; their
-RTL, model and testbench changes are patches in `eco/`. Run n2 (`runs/n2_revisions_bcd.rst`, commits
-af2023b and 85101c8) rebuilt revision B byte for byte (SIGNOFF PASS) and built C with the route of every
-net and a route repair that keeps every placed cell in place, and D in the same way on B: revisions C and
-D give SIGNOFF PASS (30 and 29 checks), and their own checks pass. The four revisions have not been
-through one whole `make signoff` run.
+RTL, model and testbench changes are patches in `eco/`. Run n2 (`runs/n2_revisions_bcd.rst`, the flow
+of commit af2023b, figures recorded in `runs/signoff.csv` at commits 85101c8 for C and b21856e for D)
+rebuilt revision B byte for byte (SIGNOFF PASS) and built C with the route of every net and a route
+repair that keeps every placed cell in place, and D in the same way on B: revisions C and D give SIGNOFF
+PASS (30 checks each, the record check included), and their own and view checks pass. The four
+revisions have not been through one whole `make signoff` run.
 Release history is in `doc/release_notes.rst`.
 
 | target | limit | A (h1, m4) | B (h1b, m4) | C (n2) | D (n2) |
@@ -104,8 +105,8 @@ SS endpoints, and clock trees and idle power those of the own checks on each fin
   other 10 um tile (n1). With three routes of every net, `make signoff` with four revisions takes about
   9 hours (estimate from n1's, n2's and m4's step times), above its aim of 5 h 30 min; no whole
   `make signoff` has run since revisions C and D were added.
-- The hand-off views of revision C were written and checked in n1 and n2 (in n2 the register output
-  hold-side correction at FF, 3.0 ps, left 0.4 ps to spare); their rows are not in
+- The hand-off views of revisions C and D were written and checked in n2 (the register output
+  hold-side correction at FF, 3.0 ps, left 0.4 ps to spare in C and 0.9 ps in D); their rows are not in
   `handoff/MANIFEST.csv`, which holds the release's views.
 - The saturation run judges a read that returns 4,095 at the clearing edge that earlier reads of the same
   clock phase showed (12 or 13 core_clk edges after the request), an offset that the interface
