@@ -859,7 +859,8 @@ compared:
   block's at the early arrival over revisions A and B of release run m4 (``dac_data[30]``,
   ``rpt_ready`` and ``reg_ack`` in each case) and revision C of run n1, rounded up to the next 0.5 ps
   with at least 0.25 ps to spare. Revision C's register output at FF (2.6 ps, ``reg_rdata[1]`` early
-  against ``reg_ack`` in the model) set that figure; revision D's views have not been checked yet. ``make model_check_bad`` also runs the fast corner with the report output's correction set to
+  against ``reg_ack`` in the model) set that figure; at 3.0 ps it leaves 0.4 ps to spare on revision C's
+  views and 0.9 ps on revision D's (run n2). ``make model_check_bad`` also runs the fast corner with the report output's correction set to
   0 in a copy of the table, and must fail on that correction alone.
 
   .. list-table::

@@ -33,11 +33,12 @@ m4     clean checkout, 2d0ae28     A and B, sign-off      +14.8      0          
 n1     3d692a2, route all nets     A again, C by ECO      +6.4       0           +11.1  0         0    9,941
 n2     af2023b, C keeps place      B again, C signed off  +6.5       0           +11.1  0         0    9,941
 n2d    n2's, revision D ECO        GDS and sign-off       +8.2       0           +10.2  0         0    9,941
+n3     clean checkout, 2cc37fa     A signed off, B route  +14.8      0           +11.4  0         0    9,855
 =====  ==========================  =====================  =========  ==========  =====  ========  ===  ==========
 
 The records: ``s1_first_synthesis.rst``, ``s2_synthesis_settings.rst``, ``p2_full_adder_map.rst``,
 ``p5_placement.rst``, ``r1_first_signoff.rst``, ``a3_route_memory.rst``, ``r2_routed.rst``,
-``r3_closing.rst``, ``r5_closing.rst`` (r4 and r5), ``r5b_revision_b.rst`` (revision B on r5's database), ``m1_make_signoff.rst`` (``make signoff`` from a clean checkout, stopped after revision A's views; its databases equal r5's), ``m2_release.rst`` (the release run of release 1.0: ``make signoff`` from a clean checkout of 46315bb, both revisions, sign-off with the release bars and hand-off), ``m3_release.rst`` and ``m4_release.rst`` (release 1.1's first release run and its release run) and ``n1_revision_c.rst`` (revision A rebuilt from an empty work folder, equal to m4's figures, and revision C by ECO with the route of every net; its row gives revision C's figures), ``n2_revisions_bcd.rst`` (revision B rebuilt byte for byte and signed off, revision C with the route repair that keeps every placed cell in place, SIGNOFF PASS, and revision D by ECO on B, signed off; its row gives revision C's figures and n2d's revision D's) and ``g1_full_load_drop.rst``, the last one a study of the supply grid at full load on r1's database. From r1 on, the timing columns are sign-off's, with
+``r3_closing.rst``, ``r5_closing.rst`` (r4 and r5), ``r5b_revision_b.rst`` (revision B on r5's database), ``m1_make_signoff.rst`` (``make signoff`` from a clean checkout, stopped after revision A's views; its databases equal r5's), ``m2_release.rst`` (the release run of release 1.0: ``make signoff`` from a clean checkout of 46315bb, both revisions, sign-off with the release bars and hand-off), ``m3_release.rst`` and ``m4_release.rst`` (release 1.1's first release run and its release run) and ``n1_revision_c.rst`` (revision A rebuilt from an empty work folder, equal to m4's figures, and revision C by ECO with the route of every net; its row gives revision C's figures), ``n2_revisions_bcd.rst`` (revision B rebuilt byte for byte and signed off, revision C with the route repair that keeps every placed cell in place, SIGNOFF PASS, and revision D by ECO on B, signed off; its row gives revision C's figures and n2d's revision D's), ``n3_make_signoff.rst`` (``make signoff`` from a clean checkout of 2cc37fa, ended by the session's stop in revision B's route; revision A byte for byte release 1.1's, SIGNOFF PASS) and ``g1_full_load_drop.rst``, the last one a study of the supply grid at full load on r1's database. From r1 on, the timing columns are sign-off's, with
 propagated clocks and extracted parasitics: setup at SS in func, hold as the worst of every mode and
 corner (r1's is the shift mode's), and DRC is the sign-off deck's count of markers beyond those of
 stock blocks. Run a3 stopped in detailed routing, and its DRC figure is the router's last count. Run r4's sign-off was stopped once lvs had failed on the router's patches that its route stage dropped; r5 takes r4's databases through global route and runs the route stage again. Run p1 was made on the first netlist to try the floorplan, pin and scan scripts;

@@ -25,7 +25,7 @@ of commit af2023b, figures recorded in `runs/signoff.csv` at commits 85101c8 for
 rebuilt revision B byte for byte (SIGNOFF PASS) and built C with the route of every net and a route
 repair that keeps every placed cell in place, and D in the same way on B: revisions C and D give SIGNOFF
 PASS (30 checks each, the record check included), and their own and view checks pass. The four
-revisions have not been through one whole `make signoff` run.
+revisions have not been through one whole `make signoff` run (first item under Open).
 Release history is in `doc/release_notes.rst`.
 
 | target | limit | A (h1, m4) | B (h1b, m4) | C (n2) | D (n2) |
@@ -53,20 +53,23 @@ SS endpoints, and clock trees and idle power those of the own checks on each fin
 
 ## Open
 
+- No whole `make signoff` run with the four revisions has ended with SIGNOFF PASS at every level. Run n3
+  (`runs/n3_make_signoff.rst`), `make signoff` from a clean checkout of 2cc37fa, rebuilt revision A byte
+  for byte with SIGNOFF PASS and its own and view checks passing, and ended with the session in
+  revision B's route. The last finished layout of revision A is n3's (commit 2cc37fa); those of B, C and
+  D are n2's (the flow of commit af2023b, which later commits change only in documents and records).
 - A rebuild can number one cell class's access points in another order from global route on (m2), which
   changes only the checksum of the database view in the manifest.
 - Release 1.0's Liberty models put 33 ps (SS), 20 ps (TT) and 14 ps (FF) too much delay on every output
   and are not rewritten. Release 1.1's agree with the block within 2.7 ps (A) and 2.8 ps (B) (m4).
 - Release 1.1's model check used a fixed 10 ps tolerance, 0.2 ps under revision B's bound of 10.2 ps.
-  `make model_check` now derives each revision's tolerance from its own SPEF (9.8 ps A, 10.2 ps B on
-  m4's databases; 9.8 ps A and 9.8 ps C in n1, which ran the view steps that `make signoff` calls, one
-  target at a time); no whole `make signoff` run has used it yet.
+  `make model_check` derives each revision's tolerance from its own SPEF (A 9.8 ps and B 10.2 ps on
+  m4's databases, C 9.8 ps in n1).
 - The models hold no early clock-to-output arc (`write_timing_model` writes one table an arc). The
   integration note gives a hold-side correction for each output group and corner, up to 14.0 ps for
   `rpt_ready` at SS, and `make model_check` checks that it covers the block's early arrival (m4's and
-  n1's A views, with 0.3 to 0.5 ps to spare; a copy with one correction at 0 fails). Revision C's
-  register outputs at FF needed 2.6 ps, 0.1 ps more than the 2.5 ps stated, and the correction is now
-  3.0 ps (n1).
+  n1's A views with 0.3 to 0.5 ps to spare, n2's C and D views with 0.4 and 0.9 ps to spare on the
+  register outputs at FF; a copy with one correction at 0 fails).
 - A repair after routing costs a second detailed route of about 22 minutes (r4, r5, h1, m4; design
   review P8). In h1 and m4 it was one threshold-voltage swap for a miss of 0.6 ps at SS.
 - The cell count is 64% above the estimate after routing and 52% synthesized. No synthesis setting that
@@ -77,15 +80,14 @@ SS endpoints, and clock trees and idle power those of the own checks on each fin
 - The four-state simulation keeps bits of the loop engine's fill count unknown through the core reset,
   because the synthesized clear reads its own output (`(QN | a) & !QN`). No output depends on them.
 - In release 1.1's `make signoff` revision B's scan shift, four-state and idle power reports replaced
-  A's in `build/checks`. Each revision now has its own folder (`build/checks/reva`, `build/checks/revb`,
-  `revc`, `revd`), which n1 used for A and C through the targets that `make signoff` calls. The idle
-  power check of revisions C and D runs the patched copy's bench (`IDLE_POWER_BENCH`); with revision A's
-  bench it failed on C in n1, since that bench stops on C's ID value.
+  A's in `build/checks`; each revision has its own folder there (`reva`, `revb`, `revc`, `revd`) from
+  release 1.2 on. The idle power check of revisions C and D runs the patched copy's bench
+  (`IDLE_POWER_BENCH`), since revision A's bench stops on C's and D's ID value.
 - Sign-off adds each memory's Liberty power to its stated power, so the IR drop is a safe-side estimate
   (sustained window since r2, record g1, bumps modelled by a footprint).
 - The hand-off carries one SPEF for the three corners, since the kit holds one RC corner (design review P9).
-- Run e1's patch failed equiv on two STATUS bits; the mended patch (runs e2, n1 and n2: 26 registers,
-  721 gates, 759 cells added, 1.02%) matches nets only on equal leaves and passes its self-check.
+- The ECO's patch (26 registers, 721 gates, 759 cells added, 1.02%; runs e2, n1 and n2) matches nets
+  only on equal leaves and passes its self-check.
 - The repair on the routed extraction of C and D keeps every placed cell where it is
   (`ROUTE_REPAIR_KEEP_PLACE` in `flow/route_repair.tcl`): a cell sized to a wider outline keeps it only
   where it fits at its origin, else it gets its former size back and the setup repair runs again. In n2
@@ -96,15 +98,14 @@ SS endpoints, and clock trees and idle power those of the own checks on each fin
 - Revision D (n2) closed at +8.2 ps of setup at SS and +10.2 ps of hold at FF. Its core_clk tree reads
   327.4 ps of insertion and 90.0 ps of skew at SS against B's 314.5 and 76.2 ps: the tree's cells are
   B's, but the route of every net lays the clock wires again.
-- The ECO routes every net again (`ECO_ROUTE=full`, the default since n1): the route step took 128 min
+- The ECO of C and D routes every net again (`ECO_ROUTE=full`, the default): the route step took 128 min
   for C in n2 (first detailed route 79 min, 0 violations after 14 iterations; second route 45 min after
   the repair), 160 min for D (100 min and 22 iterations; 55 min) and 58 min for B. The route of the
-  touched nets alone (`ECO_ROUTE=incremental`) has not run through: e1 stopped on DRT-1231 at untouched
-  scan enable nets, and e2's third attempt, with the new cells spread, stood at 135 violations after 15
-  iterations, all in the tile of the new read multiplexer, which holds 17% more signal pins than any
-  other 10 um tile (n1). With three routes of every net, `make signoff` with four revisions takes about
-  9 hours (estimate from n1's, n2's and m4's step times), above its aim of 5 h 30 min; no whole
-  `make signoff` has run since revisions C and D were added.
+  touched nets alone (`ECO_ROUTE=incremental`) has not reached zero violations: in e2 it stood at 135
+  after 15 iterations, all in the tile of the new read multiplexer, which holds 17% more signal pins than
+  any other 10 um tile (n1). With three routes of every net, `make signoff` with four revisions takes
+  about 9 hours (estimate from n1's, n2's and m4's step times), above its aim of 5 h 30 min, and about
+  17 hours on the machine of n3, whose detailed routes took 1.9 times m4's.
 - The hand-off views of revisions C and D were written and checked in n2 (the register output
   hold-side correction at FF, 3.0 ps, left 0.4 ps to spare in C and 0.9 ps in D); their rows are not in
   `handoff/MANIFEST.csv`, which holds the release's views.
